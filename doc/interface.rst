@@ -1,0 +1,69 @@
+belukha_ec interface
+====================
+
+This page gives what is seen at the ports and in the registers, to the
+detail that a testbench needs. The ports, the register map and the
+arithmetic are in :doc:`specification`. The figures here hold in mode
+``func``.
+
+Lane pins
+---------
+
+Each lane bit is launched on the falling edge of its lane clock and is valid
+from 320 ps before to 320 ps after the rising edge at the pins. The capture
+flops take it on that rising edge. Lane-to-lane skew is up to two cycles, and
+the marker window of :doc:`specification` holds.
+
+North and east
+--------------
+
+``tx_data``, ``tx_valid`` and ``frame_strobe`` are sampled by registers at the
+pins on the rising edge of ``core_clk``. ``eq_data`` and ``eq_valid`` come
+straight from registers at the pins.
+
+========================================= ==============================
+Event                                     Edge
+========================================= ==============================
+``frame_strobe`` sampled high             s
+lane read registers loaded or checked     s + 5
+marker word on ``eq_data``                s + 8
+========================================= ==============================
+
+APB
+---
+
+The bridge is an APB4 slave. Every access to the core takes a four-phase
+handshake into ``core_clk`` and back, so ``apb_ready`` is low for about 3 to
+5 ``apb_clk`` cycles in the access phase; a profile read can wait longer.
+The testbench must not assume a fixed number of wait states. ``apb_slverr``
+is valid with ``apb_ready`` high. While the core is in reset, the bridge
+completes an access in its first access cycle with ``apb_slverr`` high.
+
+Where requests meet
+-------------------
+
+An APB access reaches the core a few cycles after its access phase starts,
+at a point that depends on the phase between the clocks. Where an APB access
+meets a core event, the testbench therefore accepts either order, and the
+outcome is one of the two that the rows below give for an access before and
+after the event.
+
+================================================ ===============================================================
+Requests                                         Outcome
+================================================ ===============================================================
+Profile macro: clear, locator write, peak        One access a cycle in that order. An APB read waits. An APB
+search read and APB read in one cycle            read during a scan returns the bin as it is when served.
+APB write to a table entry in the cycle that     The APB value is written, and that cycle's update of that
+adaptation updates it                            entry is lost. Other entries update as usual.
+Both residual samples select one entry           Both deltas are added in the same cycle, unless the skip rule
+                                                 of the specification skips the cycle.
+APB write to ``SLOT_DELAY`` in the cycle of a    The written delay is taken, the move is dropped, the tables
+tracking move                                    do not shift, and the sums restart.
+Peak search load and APB write of ``SLOT_DELAY`` The load wins.
+or ``SLOT_CFG.in_use`` in one cycle
+Peak search load into a slot in use              Never happens: each pass checks ``in_use`` as it loads, and a
+                                                 slot that APB marked in use meanwhile is skipped.
+``scan_start`` while a scan or search runs       Ignored.
+APB write clearing ``in_use``                    The tables are cleared in the cycle after the write, and the
+                                                 estimate is zero from the cycle after that.
+================================================ ===============================================================
