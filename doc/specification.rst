@@ -52,8 +52,9 @@ Pin            Domains it resets   Minimum assertion                            
 
 A core reset alone:
 
-- drops ``eq_valid`` and drives ``eq_data`` to zero from the second
-  ``core_clk`` edge after the pin falls until the lanes are aligned again;
+- drops ``eq_valid`` and drives ``eq_data`` to zero from the third (or,
+  when the first synchronizer stage resolves late, the fourth) ``core_clk``
+  edge after the pin falls, until the lanes are aligned again;
 - returns every register of the map to its reset value: slots free, tables
   zero, step table to its reset values, scans and searches stopped;
 - starts the clearing of the three profile macros when it ends (256 cycles,
@@ -63,8 +64,9 @@ A core reset alone:
   the reset arrives also ends with ``apb_slverr``, and a write in it may or
   may not have taken effect.
 
-After a core reset the lanes align again at the second frame strobe (see
-Lanes and latency), with the same latency as before.
+After a core reset the lanes align again at the first frame strobe whose
+edge finds all four lanes' synchronized flags set (see Lanes and latency),
+with the same latency as before.
 
 An APB reset alone returns the bridge to idle with ``apb_ready`` high and
 ``apb_slverr`` low. A transfer that was in progress is lost. A write that had
@@ -127,8 +129,16 @@ not yet loaded, every lane loads its read register at edge s + 5 from the
 buffer entry that carries the marker, and both pointers run freely from then
 on. At edge s + 5 of every later strobe the block checks that each lane's read
 register holds a marker word, and sets that lane's sticky
-``STATUS.align_error`` bit when it does not. Alignment therefore takes two
-frames after reset.
+``STATUS.align_error`` bit when it does not (visible after edge s + 6; a
+new error in the cycle of ``CTRL.error_clear`` is kept). Alignment normally
+takes two frames after reset: the first frame sets the flags and the second
+loads. It takes three when the first strobe comes within about two cycles of
+the reset's release, because its markers arrive while the lanes are still in
+reset, and rarely one, when a strobe sampled just before the release has its
+markers captured after it. The latency is the same in every case.
+
+A lane's marker word *reaches its pins* at the rising lane clock edge that
+captures it; the window above is stated for that edge.
 
 The marker word reaches ``eq_data`` at edge s + 8. The latency from the lane
 pins to the east output register is 8 cycles, counted from the strobe edge,
