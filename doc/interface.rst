@@ -66,4 +66,8 @@ Peak search load into a slot in use              Never happens: each pass checks
 ``scan_start`` while a scan or search runs       Ignored.
 APB write clearing ``in_use``                    The tables are cleared in the cycle after the write, and the
                                                  estimate is zero from the cycle after that.
+Table clear (load or ``in_use`` falling) and an  The clear wins.
+APB table write in one cycle
+APB table write and the table shift of a         The APB value is written, and the other entries shift.
+tracking move in one cycle
 ================================================ ===============================================================

@@ -176,8 +176,16 @@ bits. For each sample n of a cycle and each tap t, the entry selected is the
 one of the code of the symbol at lag D + t. The slot's estimate of sample n
 is the sum of its three selected entries (zero for an invalid symbol),
 shifted right arithmetically by 12 bits, an 11-bit signed value. It is zero
-while the slot is free, and for 16 cycles after a delay write or a load
-while the slot refills its window.
+while the slot is free, and while the slot refills its history window: after
+a delay write or a load at edge k, the estimates registered at edges k+1 to
+k+16 are zero.
+
+A slot follows a tracking move of one symbol without a gap. Its window can't
+catch up with a long drift towards shorter delays, though, because it reads
+one word every two cycles, the symbol rate. After 41 net moves to shorter
+delays since its last refill, the slot refills by itself, and its estimate is
+zero for 7 cycles. ``SLOT_STAT.covered`` is set once the history written
+since reset covers lag D + 170, or the whole history is written.
 
 The output row forms, for each sample, sample minus the four slots'
 estimates, saturated to -128..127. That is ``eq_data`` and also the residual
@@ -189,8 +197,8 @@ Adaptation
 
 With ``adapt_en`` set on a slot in use, every cycle two residual samples
 update the tables: positions a = j and b = j + 12 of the ``eq_data`` word,
-where j counts 0 to 11 every cycle from core reset. For each of the 12
-entries,
+where j = n mod 12 for the word registered at the n-th ``core_clk`` edge after
+the core reset's release. For each of the 12 entries,
 
   entry(k+1) = sat21(entry(k) + delta_a + delta_b)
 
@@ -205,7 +213,10 @@ to one for the selected entry, and its step table of section 4.
 
 An update is skipped whole when any of the six symbols of samples a and b is
 invalid, or when samples a and b select the same entry in two or three of
-the three tables. The second rule stops the loop gain from doubling when the
+the three tables. ``adapt_en`` and ``in_use`` are taken at the product edge,
+one edge before the update. After a delay write, a load or a tracking move at
+edge k, the updates at edges k+1 to k+4 are dropped, because their symbols
+belong to the old delay. The second rule stops the loop gain from doubling when the
 transmitter repeats one level or a short pattern.
 
 Loop delay and margin. An entry change at edge k reaches the slot's estimate
@@ -234,8 +245,10 @@ Delay tracking
 With ``track_en`` set on a slot in use, the slot correlates the two residual
 samples with the levels of their early symbols (lag D-1) and late symbols
 (lag D+3) over 2^(6 + ``track_log2``) cycles (``track_log2`` above 9 counts
-as 9), in 26-bit signed sums E and L, skipping cycles that the update skip
-rule skips. At the end of a window it moves the delay to D-1 when
+as 9), in 26-bit signed sums E and L, counting only cycles with ``eq_valid``
+high that the update skip rule does not skip. A window also ends at once when
+``track_log2`` is lowered below the count reached. Three edges after the
+window's last counted cycle it moves the delay to D-1 when
 abs(E) > abs(L) + 256 * ``track_thr``, or to D+1 when
 abs(L) > abs(E) + 256 * ``track_thr``, within the delay range, and counts the
 move in ``SLOT_STAT.moves``. On a move to D-1 the tables shift: tap 0 takes
