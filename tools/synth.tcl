@@ -1,0 +1,84 @@
+# Synthesis of belukha_ec: gatesyn tools/synth.tcl OUT_DIR [FILES..]
+
+set out_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+file mkdir $out_dir
+
+set_thread_count 8
+
+# Libraries at SS, LVT first, then SLVT, then the macro
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+
+# Cells
+# DFFHQx4 has no scan twin, and the asynchronous flop and the latches none that scan can take.
+# The fractional drives crowd the pins, as in the platform's own list.
+set_dont_use {DFFHQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Design
+read_rtl -top belukha_ec {*}$rtl_files
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+synthesize -stages $out_dir/stages
+report_results
+report_estimate > $out_dir/estimate.txt
+write_netlist $out_dir/belukha_ec.v
+write_register_record $out_dir/registers.tsv
+
+# Cells by unit
+# A register belongs to the unit in front of its name, such as g_slot[2].u_slot, and a gate to the
+# first unit in name order whose registers or macros it feeds.
+report_cell_usage -flat > $out_dir/cells.txt
+set unit_of [dict create]
+foreach sink [lsort -dictionary [lmap cell [all_registers -cells] {get_full_name $cell}]] {
+    set unit top
+    regexp {^((?:g_\w+\[\d+\]\.)?u_\w+)\.} $sink -> unit
+    set inputs [get_pins -of_objects [get_cells $sink] -filter "direction == input"]
+    foreach cell [concat [get_cells $sink] [get_fanin -to $inputs -only_cells]] {
+        set name [get_full_name $cell]
+        if {![dict exists $unit_of $name]} {
+            dict set unit_of $name $unit
+        }
+    }
+}
+set counts [dict create]
+set areas [dict create]
+set total_cells 0
+set total_area 0.0
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : "top"}]
+    set area [get_property $cell area]
+    dict incr counts $unit
+    dict set areas $unit [expr {[dict exists $areas $unit] ? [dict get $areas $unit] + $area : $area}]
+    incr total_cells
+    set total_area [expr {$total_area + $area}]
+}
+set report [open $out_dir/units.txt w]
+puts $report [format "%-20s %8s %10s" unit cells area_um2]
+foreach unit [lsort -dictionary [dict keys $counts]] {
+    puts $report [format "%-20s %8d %10.1f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+}
+puts $report [format "%-20s %8d %10.1f" total $total_cells $total_area]
+close $report
+
+# Threshold voltages
+set flavours [dict create]
+foreach cell [get_cells *] {
+    if {[regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set report [open $out_dir/vt.txt w]
+dict for {flavour count} $flavours {
+    puts $report [format "%-4s %8d %6.1f%%" $flavour $count [expr {100.0 * $count / $total_cells}]]
+}
+close $report

@@ -1,0 +1,24 @@
+# Tool commands for the Makefile
+
+# Synthesis: $(call synthesize,OUT_DIR,FILES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2)
+
+# Layout stages and checks: $(call layout,SCRIPT)
+layout = laypnr -threads 8 -no_splash -exit $(1)
+
+# Synthesis message that a constraint names nothing or failed
+synthesis_unmatched = SDC-002
+
+# Timer messages that a constraint matched nothing or was dropped for it
+unmatched_constraint = WARNING STA-[0-9]+\] .* not found|WARNING STA-0471
+
+# Reference for the equivalence check: $(call reference,OUT_FILE,FILES)
+reference = gatesyn ref --top belukha_ec $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	--findings $(1).findings -o $(1) $(2)
+
+# Equivalence: $(call equivalence,JOB_FILE), run in the job's own folder
+equivalence = eqcheck --config $(1)
+equivalence_job = tools/equivalence.yaml
+
+# Versions, for the record of a run
+tool_versions = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
