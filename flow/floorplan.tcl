@@ -1,0 +1,146 @@
+# Floorplan: die, macro row, pins, taps and layers
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design belukha_ec
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Die
+# The core holds the netlist at 54% with the macros counted, as a 1.6:1 rectangle lying west to
+# east. Rows come in multiples of eight (2.16 um) and the margin is 2.16 um, so the core's north
+# edge lies on the 48 nm grid of M4 and the macros put there keep their pins on track.
+set design_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set utilization 0.54
+set aspect 1.6
+set site_width 0.054
+set row_height 0.27
+set margin 2.16
+set core_area [expr {$design_area / $utilization}]
+set rows [expr {8 * int(round(sqrt($core_area / $aspect) / $row_height / 8))}]
+set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+align_tracks
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+# The check of the floorplan reads the starting utilization back from the database.
+set start [expr {$design_area / ($core_width * $core_height)}]
+odb::dbDoubleProperty_create $block start_utilization $start
+puts [format "floorplan: design %.1f um2, core %.2f x %.2f um, %.1f%% used" \
+    $design_area $core_width $core_height [expr {100 * $start}]]
+
+# Macros
+# One row along the core's north edge, west to east as the data flow runs: the profile macros
+# beside the locator columns, then the locator's history copy, then the slots' copies. Each logic
+# column between two macros gets the pins of both (MY puts the pins on the east edge, R0 on the
+# west edge), and the pinless backs of neighbouring macros abut.
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^g_hist\[(\d+)\]\.} $name -> index]} {
+        dict set macros hist$index $inst
+    } elseif {[regexp {^u_profile_store\..*\[(\d+)\]} $name -> index]} {
+        dict set macros prof$index $inst
+    } else {
+        error "floorplan: macro $name has no place in the row"
+    }
+}
+
+set row {
+    {prof0 MY} column {prof1 R0} {prof2 MY} column {hist4 R0}
+    {hist0 MY} column {hist1 R0} {hist2 MY} column {hist3 R0}
+}
+set wanted [lsort [lmap item [lsearch -all -inline -not $row column] {lindex $item 0}]]
+if {[lsort [dict keys $macros]] ne $wanted} {
+    error "floorplan: found macros [lsort [dict keys $macros]], the row wants $wanted"
+}
+set macro_width [expr {[[[dict get $macros hist0] getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[[dict get $macros hist0] getMaster] getHeight] / double($dbu)}]
+
+# The free width goes to the lane receivers in the west, four logic columns and the output row in
+# the east, a column taking four thirds of an edge strip.
+set free_width [expr {$core_width - [dict size $macros] * $macro_width}]
+set strip [expr {$free_width / (2 + 4 * 4.0 / 3)}]
+set column [expr {$strip * 4.0 / 3}]
+set macro_grid 0.432
+set macro_y [expr {$core_top - $macro_height}]
+set x [expr {$core_left + $strip}]
+foreach item $row {
+    if {$item eq "column"} {
+        set x [expr {$x + $column}]
+        continue
+    }
+    lassign $item key orientation
+    set x [expr {$macro_grid * ceil($x / $macro_grid - 1e-6)}]
+    place_macro -macro_name [[dict get $macros $key] getName] -location [list $x $macro_y] \
+        -orientation $orientation -exact
+    [dict get $macros $key] setPlacementStatus FIRM
+    set x [expr {$x + $macro_width}]
+}
+
+# Pins
+# Lanes west, lane 0 northmost. A lane's pins run north to south as marker, data 47 to 24, clock,
+# data 23 to 0 over a quarter of the edge, so the clock enters among its own pins. North: transmit
+# tap, frame strobe, core clock (at the centre) and reset. East: the equalizer. South: APB, scan.
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set lane_span [expr {$die_height / 4}]
+foreach lane {0 1 2 3} {
+    set order [list rxl_marker$lane]
+    for {set bit 47} {$bit >= 24} {incr bit -1} {
+        lappend order "rxl_data$lane\[$bit\]"
+    }
+    lappend order rxl_clk$lane
+    for {set bit 23} {$bit >= 0} {incr bit -1} {
+        lappend order "rxl_data$lane\[$bit\]"
+    }
+    set pitch [expr {$lane_span / [llength $order]}]
+    set y [expr {$die_height - $lane * $lane_span - $pitch / 2}]
+    foreach port $order {
+        place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
+        set y [expr {$y - $pitch}]
+    }
+}
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
+    -force_to_die_boundary
+set_io_pin_constraint -region top:* \
+    -pin_names [lmap port [get_ports {tx_data[*] tx_valid frame_strobe core_rst_n}] {get_name $port}]
+set_io_pin_constraint -region right:* \
+    -pin_names [lmap port [get_ports {eq_data[*] eq_valid}] {get_name $port}]
+set_io_pin_constraint -region bottom:* \
+    -pin_names [lmap port [get_ports {apb_* scan_*}] {get_name $port}]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Taps
+# The platform's tap cell also ends every row, so short rows beside the macros keep a tap at
+# each end.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# Layers
+# M1 holds the rails and the cells' own pins, and M8 and M9 stay free for the top's grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+write_db $::env(STAGE_DIR)/belukha_ec.odb
+write_def $::env(STAGE_DIR)/belukha_ec.def
