@@ -33,11 +33,22 @@ APB
 ---
 
 The bridge is an APB4 slave. Every access to the core takes a four-phase
-handshake into ``core_clk`` and back, so ``apb_ready`` is low for about 3 to
-5 ``apb_clk`` cycles in the access phase; a profile read can wait longer.
-The testbench must not assume a fixed number of wait states. ``apb_slverr``
-is valid with ``apb_ready`` high. While the core is in reset, the bridge
-completes an access in its first access cycle with ``apb_slverr`` high.
+handshake into ``core_clk`` and back. An isolated access has 3 wait states,
+and back-to-back accesses 4, because the bridge starts a handshake only once
+the previous answer has gone. A profile read waits longer while the profile
+macros are busy. The testbench must not assume a fixed number of wait states.
+``apb_slverr`` is valid with ``apb_ready`` high, and ``apb_ready`` is high
+whenever no transfer is on the bus.
+
+The bridge sees the core's reset through a two-stage synchronizer on
+``apb_clk``. While it sees the core in reset, it completes an access in its
+first access cycle with ``apb_slverr`` high. An access whose setup phase is
+sampled at one of the first two ``apb_clk`` edges after ``core_rst_n`` rises
+still ends that way. An access that starts just after ``core_rst_n`` falls is
+passed to the core and ends with ``apb_slverr``. An access whose setup phase
+falls in the two cycles after ``apb_rst_n`` rises, while the bridge's own
+reset synchronizer still holds, completes at once with ``apb_slverr`` low and
+does nothing.
 
 Where requests meet
 -------------------

@@ -280,8 +280,8 @@ first counts as the first), one after another, and is started by writing
 ``CTRL.scan_start``. At LAGS = 24 a window is one and a half profile words,
 so windows run in pairs: the first is rounded down to even and the last up
 to odd. A start while a scan or search runs is ignored, and so are writes to
-``SCAN_CFG`` and ``SCAN_RANGE`` in that time, so the search always uses the
-settings of its own scan. A full scan at the
+``SCAN_CFG``, ``SCAN_RANGE`` and ``SEARCH_CFG`` in that time, so the search
+always uses the settings of its own scan. A full scan at the
 longest window takes 384 x 65,536 cycles, about 23 ms.
 
 Peak search
@@ -340,6 +340,15 @@ Address             Name       Type  Fields (reset value)
 
 Slot n is 0..3. ``in_use`` is also set by the peak search, and the delay and
 tables are also written by the peak search and by tracking.
+
+An address with bits [1:0] not zero is unmapped. Byte strobes merge with the
+register's current value, and a clamp applies to the merged field (0x20
+written to ``SCAN_CFG`` gives 6). A write whose strobes miss every byte of a
+field that has a side effect (the delay in bytes 0 and 1 of ``SLOT_DELAY``,
+the entry in bytes 0 to 2 of a table word) does nothing there. A table write
+with partial strobes takes its other bytes from the entry as it was two
+cycles earlier, so up to three adaptation updates of that entry are lost.
+``STEPm`` reaches the slots one cycle after the write.
 
 Floorplan and clocking
 ----------------------

@@ -14,7 +14,7 @@ module hist_port
 );
 
   // The writer owns phase-0 cycles and the reader phase-1 cycles
-  assert property (@(posedge clk) disable iff (!rst_n) !(wr_en && rd_en));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wr_en && rd_en));
 
   // Macro
   logic [127:0] macro_rdata;
