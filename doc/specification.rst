@@ -10,8 +10,9 @@ the east edge to the equalizer, 24 every cycle, with a fixed latency. The DSP
 carries four of these blocks, one per fiber.
 
 The block is built flat in ASAP7 as one level, ``belukha_ec``, with eight
-``fakeram_256x128`` macros and about 50,000 cells. The parameter ``LAGS``
-(lags correlated at once) is 32.
+``fakeram_256x128`` macros. The parameter ``LAGS`` (lags correlated at
+once) is 24. It may be 24, 32 or 48; 24 gives the count nearest the planned
+50,000 cells (see the first synthesis record in ``runs/``).
 
 Clocks and modes
 ----------------
@@ -281,8 +282,14 @@ first counts as the first), one after another, and is started by writing
 so windows run in pairs: the first is rounded down to even and the last up
 to odd. A start while a scan or search runs is ignored, and so are writes to
 ``SCAN_CFG``, ``SCAN_RANGE`` and ``SEARCH_CFG`` in that time, so the search
-always uses the settings of its own scan. A full scan at the
-longest window takes 384 x 65,536 cycles, about 23 ms.
+always uses the settings of its own scan. Each window costs
+about 15 cycles beyond its 2^k for the reader's refill and the log
+conversion, so a full scan at the longest window takes 512 x 65,551 cycles,
+about 30.3 ms at LAGS = 24 (22.7 ms at 32).
+
+A window opens once 48 x (words written since reset) reaches its oldest lag
+plus 144, or 7 cycles after the whole history has been written. Between
+scans the locator leaves its history copy unread.
 
 Peak search
 -----------
@@ -293,7 +300,11 @@ pass takes the largest bin that is at least ``threshold`` + 8k, where k is
 the scan's ``window_log2``, and that lies more than ``separation`` lags from
 every bin already taken in this search and from the centre lag (D + 1) of
 every slot in use. Of equal bins the lowest lag wins. A pass that finds
-nothing ends the search. Otherwise the slot of that pass is loaded: its delay
+nothing ends the search. Each pass takes the other slots' ``in_use`` and
+delays at its start, and reads one bin per cycle, so four passes over the
+whole profile take about 49,200 cycles (44 us). A slot that APB marks in use
+during its own pass is not loaded; that pass's bin is not taken, and the
+search goes on with the next free slot. Otherwise the slot of that pass is loaded: its delay
 becomes the clamped bin - 1, its tables are cleared, and ``in_use`` is set.
 Adaptation and tracking keep their settings.
 

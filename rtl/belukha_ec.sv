@@ -2,7 +2,7 @@
 module belukha_ec
   import belukha_pkg::*;
 #(
-  parameter int LAGS = 32
+  parameter int LAGS = 24
 ) (
   // West: ADC lanes
   input  logic                   rxl_clk0,
