@@ -27,7 +27,12 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -stages $out_dir/stages
+# Room for what placement loses: a late derate 5% over the layout's, which the tool's
+# notes give as the better trade for layouts that must meet a given clock.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_estimate > $out_dir/estimate.txt
 write_netlist $out_dir/belukha_ec.v
