@@ -359,7 +359,7 @@ field that has a side effect (the delay in bytes 0 and 1 of ``SLOT_DELAY``,
 the entry in bytes 0 to 2 of a table word) does nothing there. A table write
 with partial strobes takes its other bytes from the entry as it was two
 cycles earlier, so up to three adaptation updates of that entry are lost.
-``STEPm`` reaches the slots one cycle after the write.
+``STEPm`` and ``SLOT_CFG.step_sel`` reach a slot's products two cycles after the write.
 
 Floorplan and clocking
 ----------------------

@@ -366,10 +366,22 @@ module canceller_slot
     return total + $signed(carries);
   endfunction
 
+  // Local copy of the step. The register file sits at the centre of the die,
+  // so its value arrives a cycle late rather than through the product's cone.
+  logic [STEP_W-1:0] step_held;
+
   always_ff @(posedge clk) begin
-    product_a  <= step_product(step, 10'(residual_a));
-    product_b  <= step_product(step, 10'(residual_b));
-    product_ab <= step_product(step, 10'(residual_a) + 10'(residual_b));
+    if (!rst_n) begin
+      step_held <= '0;
+    end else begin
+      step_held <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_a  <= step_product(step_held, 10'(residual_a));
+    product_b  <= step_product(step_held, 10'(residual_b));
+    product_ab <= step_product(step_held, 10'(residual_a) + 10'(residual_b));
     early_term <= level_term(stage2.code_a[0], stage2_flags.early_a, residual_a)
                 + level_term(stage2.code_b[0], stage2_flags.early_b, residual_b);
     late_term  <= level_term(stage2.code_a[4], stage2_flags.late_a, residual_a)
