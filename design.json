@@ -69,15 +69,32 @@
   ],
   "bench": {
     "top": "belukha_tb",
-    "files": [],
+    "files": [
+      "model/belukha_model.sv",
+      "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/belukha_bench_pkg.sv",
+      "tb/belukha_tb.sv"
+    ],
     "inc": [
-      "tb",
-      "model"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=lanes +seed=2",
+      "+test=lanes +seed=12",
+      "+test=resets +seed=3",
+      "+test=exact +seed=4",
+      "+test=adapt +seed=5",
+      "+test=patterns +seed=6",
+      "+test=drift +seed=7",
+      "+test=range +seed=8",
+      "+test=search +seed=9",
+      "+test=registers +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/belukha_model.sv",

@@ -196,41 +196,57 @@ zero and nothing adapts.
 Adaptation
 ~~~~~~~~~~
 
-With ``adapt_en`` set on a slot in use, every cycle two residual samples
-update the tables: positions a = j and b = j + 12 of the ``eq_data`` word,
-where j = n mod 12 for the word registered at the n-th ``core_clk`` edge after
-the core reset's release. For each of the 12 entries,
+With ``adapt_en`` set on a slot in use, the tables are updated at every
+second ``core_clk`` edge, each time from two residual samples of one
+``eq_data`` word. Number the edges after the core reset's release n = 1, 2,
+3 and so on. The word registered at an even edge n updates the tables at edge
+n + 2, from its samples at positions a = j and b = j + 12, where
+j = (n / 2) mod 12. Words at odd edges are not used. For each of the 12
+entries,
 
-  entry(k+1) = sat21(entry(k) + delta_a + delta_b)
+  entry(k+1) = sat21(entry(k) + delta)
 
-where delta_a = step * residual_a (a 22-bit product with 12 fraction bits)
-if the symbol of sample a at that tap selects the entry, else zero, and
-delta_b alike. The step is the slot's entry of the step table (14-bit
-unsigned, 12 fraction bits, reset values 2, 4, 41 and 205 for 2mu = 0.0005,
-0.001, 0.01 and 0.05). This is the LMS update of the adaptive canceller in
-*Diseño e implementación sobre FPGA de un filtro notch sintonizable y
-controlado desde PC*, section 2, w(k+1) = w(k) + 2mu e(k) x(k), with x equal
-to one for the selected entry, and its step table of section 4.
+where delta is
+
+- step * residual_a when the symbol of sample a at that tap selects the
+  entry and that of sample b does not,
+- step * residual_b in the opposite case,
+- (step * (residual_a + residual_b)) >> 1, arithmetically, when both select
+  it,
+- zero when neither does.
+
+The products have 22 bits with 12 fraction bits. The step is the slot's
+entry of the step table (14-bit unsigned, 12 fraction bits, reset values 2,
+4, 41 and 205 for 2mu = 0.0005, 0.001, 0.01 and 0.05). This is the LMS
+update of the adaptive canceller in *Diseño e implementación sobre FPGA de un
+filtro notch sintonizable y controlado desde PC*, section 2,
+w(k+1) = w(k) + 2mu e(k) x(k), with x equal to one for the selected entry,
+and its step table of section 4. Where both samples select an entry, it
+takes their mean error, so no entry moves by more than one step times the
+largest residual in an update.
 
 An update is skipped whole when any of the six symbols of samples a and b is
 invalid, or when samples a and b select the same entry in two or three of
 the three tables. ``adapt_en`` and ``in_use`` are taken at the product edge,
 one edge before the update. After a delay write, a load or a tracking move at
 edge k, the updates at edges k+1 to k+4 are dropped, because their symbols
-belong to the old delay. The second rule stops the loop gain from doubling when the
-transmitter repeats one level or a short pattern.
+belong to the old delay.
 
 Loop delay and margin. An entry change at edge k reaches the slot's estimate
-register at k+1, ``eq_data`` at k+2, the product register at k+3 and the
-entry again at k+4, for every slot. A common error E therefore follows
-E(k+4) = E(k+3) - g E(k), which is stable for g below 2 sin(pi/14) = 0.445.
+register at k+1, ``eq_data`` at k+2, the product register at k+3 and can
+change the entry again at k+4, for every slot. Updates come every second
+edge, so update m sees the tables as they were after update m - 2, and a
+common error follows E(m+1) = E(m) - g E(m-1), which is stable for g below 1.
 With random symbols each residual sample moves three entries, each used by a
-quarter of the samples, so g = slots x 2 x 3 x step / 4, which is 0.3 for four
-slots at 2mu = 0.05: a margin of 1.48. A single sample can see at most four
-deltas of its own slot in a cycle under the skip rule (three taps, one of
-them shared by a and b), so the per-sample bound is 4 x step per slot. The
-testbench adapts four slots at 0.05 with random symbols, with one level held,
-and with repeating patterns of period 2 to 8.
+quarter of the samples, so g = slots x 2 x 3 x step / 4, which is 0.3 for
+four slots at 2mu = 0.05. Whatever the symbols, an entry moves by at most one
+step times the largest residual, so a sample's estimate moves by at most
+3 x step of it for each slot, and g is at most 0.6 for four slots at 0.05: a
+margin of 1.67 for any pattern. (An update in every cycle would have a
+four-edge loop, E(k+4) = E(k+3) - g E(k), stable only below 0.445, which
+repeating patterns of period 5 exceed.) The testbench adapts four slots at
+0.05 with random symbols, with one level held, and with repeating patterns
+of period 2 to 8.
 
 Free and in use
 ~~~~~~~~~~~~~~~
@@ -245,9 +261,11 @@ Delay tracking
 
 With ``track_en`` set on a slot in use, the slot correlates the two residual
 samples with the levels of their early symbols (lag D-1) and late symbols
-(lag D+3) over 2^(6 + ``track_log2``) cycles (``track_log2`` above 9 counts
-as 9), in 26-bit signed sums E and L, counting only cycles with ``eq_valid``
-high that the update skip rule does not skip. A window also ends at once when
+(lag D+3) over 2^(6 + ``track_log2``) words (``track_log2`` above 9 counts
+as 9), in 26-bit signed sums E and L, from the same words and positions as
+the update, counting only words with ``eq_valid`` high that the update skip
+rule does not skip; a window therefore spans at least twice its count in
+cycles. A window also ends at once when
 ``track_log2`` is lowered below the count reached. Three edges after the
 window's last counted cycle it moves the delay to D-1 when
 abs(E) > abs(L) + 256 * ``track_thr``, or to D+1 when

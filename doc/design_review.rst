@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan and were asked to break it with worked cases. The
+table keeps each fault that was shown with a failing case, the fix that went
+into the specification, and the bench run (``tb/README.rst``) or flow run
+(``runs/``) that covers it. Status is as of the run named in the README's
+results table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 14 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A lane with two cycles of skew and a late phase captures its marker 2.9
+       cycles after the strobe, so its synchronized flag is set only after the
+       load cycle. The lane never aligns, and waiting for it instead would make
+       the latency depend on synchronizer resolution.
+     - high
+     - The flags only arm the load, sampled at the strobe edge. All four lanes
+       load together at s + 5 of the first strobe that finds all flags set,
+       and are checked at every later strobe.
+     - bench ``lanes``, ``resets``
+     - see README
+   * - 2
+     - With the slot sums in a registered chain, the loop delay differs per
+       slot (6 down to 3 cycles); at 2mu = 0.05 with four slots the delayed
+       loop is unstable.
+     - high
+     - No chain. The output row adds the four estimates in one stage, and the
+       loop is four cycles for every slot. The specification states the
+       loop and its margin (g = 0.3 against 0.445).
+     - bench ``adapt``, ``workload``
+     - see README
+   * - 3
+     - Slots read ahead of ``eq_data`` and the locator after it, so their
+       delay ranges differ by about 170 lags, and a copy of exactly 12,288
+       symbols can't give 28 symbols at the longest delay.
+     - high
+     - Slots and locator read at the same offset (HIST_OFFSET = 8 cycles)
+       through one reader design; the locator delays its symbols until the
+       residual arrives; the writer's last word is bypassed. Delays are held
+       to 1..12,284 and lags to 0..12,287.
+     - bench ``range``
+     - see README
+   * - 4
+     - Right after reset a short scan with the search enabled ranks power-up
+       contents of the profile macros, and windows at the top lags integrate
+       history that was never written.
+     - high
+     - The profile macros are cleared after core reset; the search reads only
+       the scanned words; a window starts only once the history covers it;
+       unwritten history is invalid and contributes zero.
+     - bench ``search``, ``range``; gate simulation from random starts
+     - see README
+   * - 5
+     - A second scan sees cancelled echoes as weak, reloads every slot with
+       weaker lags and clears the tables, so the strong echoes return.
+     - high
+     - Slots are marked free or in use. The search skips bins near a slot in
+       use and loads only free slots.
+     - bench ``search``
+     - see README
+   * - 6
+     - Tables and register banks behind closed clock gates keep random
+       contents through a synchronous reset, and a table clear is lost the
+       same way.
+     - medium
+     - Every clock gate enable is ORed with its domain's reset and with every
+       clear aimed at its registers.
+     - bench ``exact`` (slot load with adaptation off); four-state reset check
+     - see README
+   * - 7
+     - A tree built for 80 ps of skew puts the north input registers near the
+       root and the east row late, so port registers miss the 45 ps bound to
+       the clock's mean arrival.
+     - medium
+     - The trees place port registers and each lane's capture column near
+       the clock's mean arrival; our own clock script reports the offsets.
+     - sign-off ``clocks``; ``scripts`` clock report
+     - open until routing
+   * - 8
+     - At 24 lags a window is one and a half profile words and the macro has
+       no write mask, so a scan of an odd window leaves or corrupts half a
+       word.
+     - medium
+     - At 24 lags windows run in pairs.
+     - bench ``search`` (partial scan with an odd first window)
+     - see README
+   * - 9
+     - Early/late tracking needs symbols outside the 26 of the taps.
+     - low
+     - The reader selects 28 symbols.
+     - bench ``drift``
+     - see README
+   * - 10
+     - The slot's datapath is larger than planned, so the size rule would pick
+       ``LAGS`` by estimate error.
+     - low
+     - ``LAGS`` is set from the first synthesis count.
+     - ``runs/`` first synthesis record
+     - see README
+   * - 11
+     - ``core_rst_n`` was not seen in the ``apb_clk`` domain, so an access
+       during a long core reset would stall the bus.
+     - low
+     - The core reset is synchronized into ``apb_clk`` and the bridge answers
+       at once with ``apb_slverr``.
+     - bench ``resets``
+     - see README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 14 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 12
+     - With four slots at 2mu = 0.05 and one transmit level held, both
+       residual samples select the same entries, the loop gain rises to 1.2,
+       and the four-cycle loop diverges.
+     - high
+     - Updates skip invalid symbols, and skip whole cycles where samples a
+       and b select the same entry in two or three tables. The specification
+       states the gains.
+     - bench ``patterns``
+     - see README
+   * - 13
+     - The first search fills every free slot with noise bins, since it has
+       no threshold, so a later strong echo finds no free slot.
+     - high
+     - A detection threshold, ``SEARCH_CFG.threshold``, scaled by 8k for the
+       window length. A pass that finds nothing ends the search.
+     - bench ``search`` (noise-only channel)
+     - see README
+   * - 14
+     - A slot marked free keeps cancelling, so its echo looks weak to the
+       next search and a weaker echo takes the slot.
+     - high
+     - A free slot is inactive: its estimate is zero, it neither adapts nor
+       tracks, and clearing ``in_use`` clears its tables.
+     - bench ``search``
+     - see README

@@ -1,0 +1,1132 @@
+// Test programs of the belukha_ec testbench, one per run
+class bench_tests extends bench_base;
+
+  function new();
+    super.new();
+  endfunction
+
+  // Register addresses
+  function int table_addr(int s, int t, int v);
+    return REG_TABLE + 64 * s + 16 * t + 4 * v;
+  endfunction
+
+  function int slot_cfg(bit in_use, bit adapt, bit track, int step_sel,
+                        int track_log2 = 0, int track_thr = 0);
+    return (track_thr << 16) | (track_log2 << 8) | (step_sel << 4) | (track << 2) | (adapt << 1) | in_use;
+  endfunction
+
+  // Slot setup over APB
+  task load_tables(int s, int entries [TAPS][LEVELS]);
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++)
+        reg_write(table_addr(s, t, v), entries[t][v]);
+  endtask
+
+  function void random_tables(output int entries [TAPS][LEVELS], input int magnitude);
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++)
+        entries[t][v] = $urandom_range(2 * magnitude, 0) - magnitude;
+  endfunction
+
+  task check_tables(int s, slot_model expected);
+    int data;
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++) begin
+        reg_read(table_addr(s, t, v), data);
+        if (data != expected.entry[t][v])
+          fail($sformatf("slot %0d tap %0d level %0d reads %0d, expected %0d", s, t, v, data, expected.entry[t][v]));
+      end
+  endtask
+
+  // Freezes an adapting slot and reads its tables, so the checker knows it again
+  task freeze_slot(int s);
+    int data;
+    slot_model state;
+    reg_write(REG_SLOT_CFG + 16 * s, regs.value[REG_SLOT_CFG + 16 * s] & ~6);
+    wait_cycles(8);
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++) begin
+        reg_read(table_addr(s, t, v), data);
+        regs.value[table_addr(s, t, v)] = data;
+      end
+    state = slot_from_registers(s);
+    eq_check.set_known(s, state);
+  endtask
+
+  // Symbols off: the slots see no valid symbol once the newest one sent
+  // before the change has passed their oldest lag
+  task symbols_off(int deepest = DELAY_MAX);
+    int first = stim.next_tx_edge();
+    stim.tx_enable = 0;
+    wait_cycle(first + HIST_OFFSET + (deepest + TAPS + 1) / SAMPLES + 8);
+  endtask
+
+  task symbols_on();
+    stim.tx_enable = 1;
+  endtask
+
+  // Channels
+  function void channel_background(real far_end, real noise);
+    stim.channel.far_amplitude = far_end;
+    stim.channel.noise_sigma = noise;
+  endfunction
+
+  function real random_gain(real low, real high);
+    real gain = low + (high - low) * real'($urandom_range(1000, 0)) / 1000.0;
+    return ($urandom_range(1, 0) == 1) ? gain : -gain;
+  endfunction
+
+  function real random_ratio(real low, real high);
+    return low + (high - low) * real'($urandom_range(1000, 0)) / 1000.0;
+  endfunction
+
+  // Four echoes with centres at least 24 lags apart in [low + 1, high + 1]
+  function void four_echoes(int low, int high, output int delays [SLOTS]);
+    bit spread;
+    stim.channel.clear_echoes();
+    do begin
+      spread = 1;
+      for (int e = 0; e < SLOTS; e++) delays[e] = $urandom_range(high, low);
+      for (int e = 0; e < SLOTS; e++)
+        for (int f = 0; f < e; f++)
+          if (delays[e] - delays[f] < 24 && delays[f] - delays[e] < 24) spread = 0;
+    end while (!spread);
+    for (int e = 0; e < SLOTS; e++)
+      stim.channel.add_echo(delays[e], random_gain(6.0, 9.0), random_ratio(0.2, 0.45), random_ratio(0.25, 0.5));
+  endfunction
+
+  // Residual statistics against the echo-free input
+  task measure(int count, output real rms, output int peak);
+    eq_check.start_statistics();
+    wait_cycles(count);
+    eq_check.stop_statistics();
+    rms = eq_check.error_rms();
+    peak = eq_check.error_peak;
+  endtask
+
+  // rms of the far-end signal and noise over a stretch of generated samples
+  function real background_rms();
+    real power = 0.0;
+    int n0 = SAMPLES * (cycle + 1);
+    for (int n = n0; n < n0 + 20 * SAMPLES; n++) power += real'(stim.clean_at(n)) ** 2;
+    return $sqrt(power / (20.0 * SAMPLES));
+  endfunction
+
+  // Residual echo bound for slots adapting at step mu: the LMS excess power
+  // mu*M/(2 - mu*M) of the background, with M = 3 entries per slot in use
+  // for each sample, doubled for the four-cycle loop delay and the two
+  // samples updated together, plus the truncation of four estimates (1/3)
+  // and the rounding of the input (1/6), and 1 LSB
+  function real residual_bound(real background, real mu, int slots);
+    real load = mu * 3.0 * slots;
+    real misadjustment = load / (2.0 - load);
+    return $sqrt(2.0 * misadjustment * background * background + 4.0 / 12.0 + 1.0 / 6.0) + 1.0;
+  endfunction
+
+  // Profile access
+  task read_bins(int first_lag, int last_lag, ref int profile []);
+    int data;
+    for (int q = first_lag / 4; q <= last_lag / 4; q++) begin
+      reg_read(REG_PROFILE + 4 * q, data);
+      for (int b = 0; b < 4; b++) profile[4 * q + b] = (data >> (8 * b)) & 'hFF;
+    end
+  endtask
+
+  task expect_zero_bins(int first_lag, int last_lag);
+    int profile [] = new[LAG_COUNT];
+    read_bins(first_lag, last_lag, profile);
+    for (int b = first_lag; b <= last_lag; b++)
+      if (profile[b] != 0) fail($sformatf("profile bin %0d reads %0d, expected 0", b, profile[b]));
+  endtask
+
+  // Scan of windows first..last over 2^k cycles; with search on, the loads
+  // are compared with the model's choice on the profile read back
+  task scan(int first, int last, int k, bit search, int threshold, int separation,
+            output bit loaded [SLOTS]);
+    bit in_use [SLOTS];
+    int delay [SLOTS];
+    int load_delay [SLOTS];
+    bit expected [SLOTS];
+    int first_lag;
+    int last_lag;
+    int status;
+    int data;
+    int limit;
+    int profile [] = new[LAG_COUNT];
+
+    for (int s = 0; s < SLOTS; s++) begin
+      in_use[s] = regs.value[REG_SLOT_CFG + 16 * s][CFG_IN_USE];
+      delay[s] = regs.value[REG_SLOT_DELAY + 16 * s];
+      loaded[s] = 0;
+      if (search && !in_use[s] && (regs.value[REG_SLOT_CFG + 16 * s] & 6) != 0) eq_check.set_unknown(s);
+    end
+    reg_write(REG_SCAN_CFG, k);
+    reg_write(REG_SCAN_RANGE, (last << 16) | first);
+    reg_write(REG_SEARCH_CFG, (threshold << 16) | separation);
+    reg_write(REG_CTRL, (search << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START));
+    scan_lags(lags, first, last, first_lag, last_lag);
+    limit = ((last_lag - first_lag + 1) / lags) * ((1 << k) + 64) + 2000;
+    wait_idle(limit);
+    wait_cycles(200);
+    wait_idle(limit);
+    if (!search) return;
+
+    read_bins(first_lag, last_lag, profile);
+    peak_search(profile, first_lag, last_lag, k, threshold, separation, in_use, delay, expected, load_delay);
+    reg_read(REG_STATUS, status);
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_read(REG_SLOT_DELAY + 16 * s, data);
+      if (expected[s]) begin
+        loaded[s] = 1;
+        if (!status[12 + s]) fail($sformatf("search left slot %0d free, expected a load at delay %0d", s, load_delay[s]));
+        if (data != load_delay[s]) fail($sformatf("search loaded slot %0d with delay %0d, expected %0d", s, data, load_delay[s]));
+        regs.value[REG_SLOT_CFG + 16 * s] |= 1;
+        regs.value[REG_SLOT_DELAY + 16 * s] = load_delay[s];
+        clear_table_registers(s);
+        if ((regs.value[REG_SLOT_CFG + 16 * s] & 6) == 0) eq_check.set_known(s, slot_from_registers(s));
+      end else begin
+        if (status[12 + s] != in_use[s]) fail($sformatf("slot %0d in_use %0d after the search, expected %0d", s, status[12 + s], in_use[s]));
+        if (data != delay[s]) fail($sformatf("slot %0d delay %0d after the search, expected %0d", s, data, delay[s]));
+      end
+    end
+  endtask
+
+  // Threshold that puts threshold + 8k between noise and echo bins
+  function int search_threshold(int k, int level);
+    return level - 8 * k;
+  endfunction
+
+  //----------------------------------------------------------------------------
+  // Sustained workload
+  //----------------------------------------------------------------------------
+  task test_workload();
+    int  delays [SLOTS];
+    bit  loaded [SLOTS];
+    int  found;
+    int  data;
+    real rms;
+    real bound;
+    int  peak;
+    int  k = 8;
+    int  first = 256 / lags;
+    int  last = 767 / lags;
+
+    channel_background(3.0, 1.5);
+    four_echoes(first * lags + 8, last * lags - 8, delays);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(0, 1, 1, 2, 3, 48));
+    wait_cycles(600);
+
+    // Locator finds the four echoes and loads every slot
+    scan(first, last, k, 1, search_threshold(k, 120), 8, loaded);
+    found = 0;
+    for (int s = 0; s < SLOTS; s++)
+      for (int e = 0; e < SLOTS; e++)
+        if (loaded[s] && regs.value[REG_SLOT_DELAY + 16 * s] == delays[e]) found++;
+    if (found != SLOTS) fail($sformatf("search placed %0d of the four echoes", found));
+
+    // Sustained stretch: adaptation, tracking, a full scan and APB traffic
+    wait_cycles(1500);
+    bound = residual_bound(background_rms(), 0.01, 4);
+    reg_write(REG_SCAN_CFG, 6);
+    reg_write(REG_SCAN_RANGE, (windows - 1) << 16);
+    reg_write(REG_CTRL, (1 << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START));
+    counting = 1;
+    counted_cycles = 0;
+    counted_samples = 0;
+    eq_check.start_statistics();
+    repeat (60) begin
+      reg_read(REG_STATUS, data);
+      reg_read(REG_PROFILE + 4 * $urandom_range(LAG_COUNT / 4 - 1, 0), data);
+      reg_read(table_addr($urandom_range(3, 0), $urandom_range(2, 0), $urandom_range(3, 0)), data);
+      reg_read(REG_SLOT_STAT + 16 * $urandom_range(3, 0), data);
+      reg_write(REG_SEARCH_CFG, ($urandom_range(255, 200) << 16) | 8);
+      wait_cycles(120);
+    end
+    eq_check.stop_statistics();
+    counting = 0;
+    rms = eq_check.error_rms();
+    peak = eq_check.error_peak;
+    $display("workload: residual echo %0.2f rms (bound %0.2f), peak %0d over %0d cycles", rms, bound, peak, counted_cycles);
+    if (rms > bound) fail($sformatf("residual echo %0.2f rms above the bound %0.2f", rms, bound));
+    if (counted_cycles > 0)
+      $display("FIGURE samples_per_cycle %0d", int'(counted_samples / counted_cycles));
+    if (counted_samples != SAMPLES * counted_cycles)
+      fail($sformatf("%0d samples in %0d cycles", counted_samples, counted_cycles));
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_read(REG_SLOT_DELAY + 16 * s, data);
+      if (data != regs.value[REG_SLOT_DELAY + 16 * s])
+        fail($sformatf("slot %0d moved to delay %0d on a steady channel", s, data));
+    end
+
+    // Frozen tables read back give the exact output again
+    for (int s = 0; s < SLOTS; s++) freeze_slot(s);
+    wait_cycles(400);
+    if (!eq_check.settled(cycle)) fail("slots not known after freezing");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Lane phases, skews and latency over several core resets
+  //----------------------------------------------------------------------------
+  task lane_status_check();
+    int status;
+    reg_read(REG_STATUS, status);
+    if (((status >> 4) & 'hF) != 'hF) fail($sformatf("STATUS lane flags 0x%0x", (status >> 4) & 'hF));
+    if (((status >> 8) & 'hF) != 0) fail($sformatf("STATUS align_error 0x%0x", (status >> 8) & 'hF));
+    if (!status[STATUS_ALIGNED]) fail("STATUS.aligned low while eq_valid is high");
+  endtask
+
+  task test_lanes();
+    real offsets [10][LANES] = '{
+      '{0.0, 0.0, 0.0, 0.0},
+      '{2.9, 2.9, 2.9, 2.9},
+      '{0.0, 2.9, 0.0, 2.9},
+      '{2.9, 0.0, 1.45, 2.0},
+      '{0.5, 2.5, 1.0, 0.0},
+      '{-1.0, -1.0, -1.0, -1.0},
+      '{-1.0, -1.0, -1.0, -1.0},
+      '{-1.0, -1.0, -1.0, -1.0},
+      '{-1.0, -1.0, -1.0, -1.0},
+      '{-1.0, -1.0, -1.0, -1.0}
+    };
+    int status;
+    int strobe;
+
+    stim.frame_max = 24;
+    channel_background(20.0, 6.0);
+    lane_status_check();
+
+    for (int r = 0; r < 10; r++) begin
+      wait_cycles($urandom_range(60, 20));
+      #(period * real'($urandom_range(999, 0)) / 1000.0);
+      core_reset_assert(CORE_RESET_MIN + 8);
+      wait_cycles(4);
+      for (int n = 0; n < LANES; n++)
+        lane_offset[n] = (offsets[r][n] < 0.0) ? random_lane_offset() : offsets[r][n];
+      $display("lanes: reset %0d, markers at %0.2f %0.2f %0.2f %0.2f cycles", r,
+               lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]);
+      #((CORE_RESET_MIN + 4) * period);
+      core_reset_release();
+      wait_aligned();
+      wait_cycles(400);
+      lane_status_check();
+    end
+
+    // A lost marker on lane 2 and a late one on lane 1 set their errors
+    strobe = stim.next_strobe;
+    while (strobe < cycle + 8) begin
+      wait_cycles(4);
+      strobe = stim.next_strobe;
+    end
+    stim.fault_lane = '{2, 1, 1};
+    stim.fault_edge = '{strobe, strobe, strobe + 1};
+    stim.fault_value = '{0, 0, 1};
+    wait_cycle(strobe + 12);
+    reg_read(REG_STATUS, status);
+    if (((status >> 8) & 'hF) != 'b0110) fail($sformatf("align_error 0x%0x after faults on lanes 1 and 2", (status >> 8) & 'hF));
+    stim.fault_lane.delete();
+    stim.fault_edge.delete();
+    stim.fault_value.delete();
+    reg_write(REG_CTRL, 1 << CTRL_ERROR_CLEAR);
+    wait_cycles(40);
+    lane_status_check();
+    reg_expect(REG_CTRL, 0);
+    if (latency_count < 11) fail($sformatf("latency measured %0d times", latency_count));
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Resets in mid-traffic, around APB transfers and together
+  //----------------------------------------------------------------------------
+  task traffic_setup(output int delays [SLOTS]);
+    int entries [TAPS][LEVELS];
+    channel_background(3.0, 1.5);
+    four_echoes(20, 3000, delays);
+    for (int s = 0; s < 2; s++) begin
+      random_tables(entries, 40000);
+      load_tables(s, entries);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0));
+    end
+    for (int s = 2; s < SLOTS; s++) begin
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 1, 0, 3));
+    end
+    reg_write(REG_SCAN_CFG, 6);
+    reg_write(REG_SCAN_RANGE, 15 << 16);
+    reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
+  endtask
+
+  task check_reset_values();
+    int status;
+    foreach (regs.value[addr]) begin
+      if (regs.is_table(addr) && (addr & 'h3C) > 'h8) continue;
+      reg_check(addr);
+    end
+    reg_read(REG_STATUS, status);
+    if ((status & 'hF003) != 0) fail($sformatf("STATUS 0x%08x after a core reset", status));
+  endtask
+
+  // Reads until the bridge answers without slverr
+  task wait_bridge(int tries = 40);
+    int data;
+    bit slverr;
+    bit aborted;
+    int access_cycles;
+    repeat (tries) begin
+      apb_transfer(0, REG_ID, 0, 0, data, slverr, access_cycles, aborted);
+      if (!slverr && !aborted) return;
+    end
+    fail("bridge answers slverr long after the core reset");
+  endtask
+
+  function real next_apb_negedge();
+    return apb_negedge_after($realtime);
+  endfunction
+
+  // Core reset of minimum length that ends just ahead of an APB falling edge
+  task core_reset_before_apb_edge();
+    real release_at = apb_negedge_after($realtime + (CORE_RESET_MIN + 1) * period) - 0.05;
+    wait_until(release_at - CORE_RESET_MIN * period);
+    core_reset_pulse(CORE_RESET_MIN);
+  endtask
+
+  task test_resets();
+    int  delays [SLOTS];
+    int  data;
+    int  rdata;
+    int  status;
+    bit  slverr;
+    bit  aborted;
+    int  access_cycles;
+    real start;
+    real length_ns;
+    int  old_value;
+    int  new_value;
+
+    // Core reset alone in mid-traffic, then an access in its first APB cycle
+    traffic_setup(delays);
+    wait_cycles(400 + $urandom_range(20, 0));
+    core_reset_before_apb_edge();
+    apb_transfer(0, REG_SLOT_DELAY, 0, 0, rdata, slverr, access_cycles, aborted);
+    if (slverr && access_cycles != 1) fail("slverr after a core reset came later than the first access cycle");
+    if (!slverr && rdata != DELAY_MIN) fail($sformatf("SLOT_DELAY0 reads %0d right after a core reset", rdata));
+    wait_bridge();
+    check_reset_values();
+    wait_aligned();
+    do reg_read(REG_STATUS, status); while (status[STATUS_PROF_CLEAR]);
+    expect_zero_bins(0, 2 * lags - 1);
+
+    // APB reset alone during a write, then a write in its first cycle
+    traffic_setup(delays);
+    wait_cycles(200);
+    old_value = regs.value[REG_SEARCH_CFG];
+    new_value = 'h00330011;
+    fork
+      apb_transfer(1, REG_SEARCH_CFG, new_value, 15, rdata, slverr, access_cycles, aborted);
+      begin
+        repeat (2) wait_apb_fall();
+        apb_reset_pulse(APB_RESET_MIN);
+        apb_transfer(1, REG_SEARCH_CFG, 'h00440022, 15, rdata, slverr, access_cycles, aborted);
+        if (slverr) fail("write in the first cycle after an APB reset ended with slverr");
+      end
+    join
+    reg_read(REG_SEARCH_CFG, data);
+    if (!(data inside {old_value, new_value, 'h00440022}))
+      fail($sformatf("SEARCH_CFG 0x%08x after an APB reset", data));
+    regs.value[REG_SEARCH_CFG] = data;
+    for (int s = 0; s < 2; s++) begin
+      reg_check(REG_SLOT_CFG + 16 * s);
+      reg_check(REG_SLOT_DELAY + 16 * s);
+      reg_check(table_addr(s, 1, 2));
+    end
+    wait_cycles(200);
+
+    // Both resets together, released apart and together
+    for (int together = 0; together < 2; together++) begin
+      wait_until(next_apb_negedge());
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        if (together != 0) apb_reset_for(CORE_RESET_MIN * period);
+        else apb_reset_pulse(APB_RESET_MIN);
+      join
+      wait_bridge();
+      check_reset_values();
+      wait_aligned();
+      traffic_setup(delays);
+      wait_cycles(200);
+    end
+
+    // Core reset started in each core cycle of one APB write
+    wait_cycles(100);
+    start = next_apb_negedge();
+    apb_transfer(1, REG_SEARCH_CFG, 'h00550033, 15, rdata, slverr, access_cycles, aborted);
+    length_ns = $realtime - start + 2.0 * apb_period;
+    for (real offset = 0.0; offset < length_ns; offset += period) begin
+      wait_cycles(20);
+      start = next_apb_negedge();
+      fork
+        begin
+          apb_transfer(1, REG_SEARCH_CFG, 'h00660044, 15, rdata, slverr, access_cycles, aborted);
+          if (aborted) fail("write around a core reset was not answered");
+        end
+        begin
+          wait_until(start + offset);
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      wait_bridge();
+      reg_expect(REG_SEARCH_CFG, 8);
+    end
+    wait_aligned();
+
+    // APB reset started in each APB cycle of one write
+    for (int offset = 0; offset < 8; offset++) begin
+      traffic_setup(delays);
+      old_value = regs.value[REG_SEARCH_CFG];
+      new_value = 'h00100000 * (offset + 1) + offset;
+      start = next_apb_negedge();
+      fork
+        apb_transfer(1, REG_SEARCH_CFG, new_value, 15, rdata, slverr, access_cycles, aborted);
+        begin
+          wait_until(start + offset * apb_period + 0.25 * apb_period);
+          apb_reset_pulse(APB_RESET_MIN);
+        end
+      join
+      wait_until(next_apb_negedge() + 0.5 * apb_period);
+      reg_read(REG_SEARCH_CFG, data);
+      if (!(data inside {old_value, new_value}))
+        fail($sformatf("SEARCH_CFG 0x%08x after an APB reset in cycle %0d of a write", data, offset));
+      regs.value[REG_SEARCH_CFG] = data;
+      reg_check(REG_SLOT_DELAY);
+      reg_check(REG_SCAN_CFG);
+    end
+
+    // Accesses while the core is in reset end at once with slverr
+    wait_cycles(100);
+    start = $realtime;
+    core_reset_assert(400);
+    repeat (8) wait_apb_fall();
+    for (int a = 0; a < 4; a++) begin
+      case (a)
+        0: apb_transfer(0, REG_ID, 0, 0, rdata, slverr, access_cycles, aborted);
+        1: apb_transfer(1, REG_SLOT_CFG, 1, 15, rdata, slverr, access_cycles, aborted);
+        2: apb_transfer(0, REG_PROFILE + 64, 0, 0, rdata, slverr, access_cycles, aborted);
+        default: apb_transfer(1, table_addr(1, 0, 0), 5, 15, rdata, slverr, access_cycles, aborted);
+      endcase
+      if (!slverr || access_cycles != 1)
+        fail($sformatf("access %0d during a core reset: slverr %0d after %0d cycles", a, slverr, access_cycles));
+    end
+    wait_until(start + 400 * period);
+    core_reset_release();
+    wait_bridge();
+    reg_expect(REG_SLOT_CFG, 0);
+    reg_expect(table_addr(1, 0, 0), 0);
+    wait_aligned();
+    wait_cycles(100);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Exact output with fixed tables
+  //----------------------------------------------------------------------------
+  task test_exact();
+    int entries [TAPS][LEVELS];
+    int delays [SLOTS];
+    int status;
+    slot_model state;
+
+    // Coverage of the deepest delay right after reset
+    reg_write(REG_SLOT_DELAY + 48, DELAY_MAX);
+    reg_expect(REG_SLOT_STAT + 48, 0, 1);
+    reg_expect(REG_SLOT_STAT, 1, 'hFF01);
+
+    channel_background(4.0, 2.0);
+    four_echoes(30, 8000, delays);
+    delays[0] = DELAY_MIN;
+    delays[3] = DELAY_MAX;
+    stim.invalid_percent = 15;
+
+    // Preload free slots, then put them in use
+    for (int s = 0; s < SLOTS; s++) begin
+      random_tables(entries, 60000);
+      load_tables(s, entries);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+    end
+    check_tables(2, slot_from_registers(2));
+    wait_cycles(600);
+    reg_expect(REG_SLOT_STAT + 48, 1, 'hFF01);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, s));
+    wait_cycles(800);
+
+    // Entry and delay changes of slots in use
+    reg_write(table_addr(1, 2, 3), -123456);
+    reg_write(table_addr(1, 0, 0), 98765);
+    reg_write(REG_SLOT_DELAY + 32, delays[2] + 5);
+    wait_cycles(400);
+
+    // Saturation both ways
+    for (int v = 0; v < LEVELS; v++) begin
+      reg_write(table_addr(0, 0, v), (v < 2) ? ENTRY_MAX : ENTRY_MIN);
+      reg_write(table_addr(0, 1, v), (v < 2) ? ENTRY_MAX : ENTRY_MIN);
+    end
+    wait_cycles(400);
+
+    // Free slot: tables cleared, no estimate, then preloaded and used again
+    reg_write(REG_SLOT_CFG + 48, slot_cfg(0, 0, 0, 0));
+    wait_cycles(20);
+    state = new();
+    state.delay = DELAY_MAX;
+    check_tables(3, state);
+    random_tables(entries, 30000);
+    load_tables(3, entries);
+    reg_write(REG_SLOT_DELAY + 48, delays[1] + 40);
+    check_tables(3, slot_from_registers(3));
+    reg_check(REG_SLOT_DELAY + 48);
+    reg_write(REG_SLOT_CFG + 48, slot_cfg(1, 0, 0, 1));
+    wait_cycles(400);
+
+    // All slots free: eq_data equals the input
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    wait_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (((status >> 12) & 'hF) != 0) fail($sformatf("STATUS in_use 0x%0x after freeing every slot", (status >> 12) & 'hF));
+    if (!eq_check.settled(cycle)) fail("checker still has open changes at the end");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Four slots adapting at 2mu = 0.05
+  //----------------------------------------------------------------------------
+  task adapt_setup(output int delays [SLOTS]);
+    channel_background(3.0, 1.5);
+    four_echoes(20, 6000, delays);
+    exact_slots = 1;
+    symbols_off(6000);
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 1, 0, 3));
+    end
+    wait_cycles(REFILL_CYCLES + 2 * CHANGE_MARGIN);
+    eq_check.start_exact_adaptation();
+    symbols_on();
+  endtask
+
+  task adapt_finish();
+    symbols_off(6000);
+    eq_check.stop_exact_adaptation();
+    for (int s = 0; s < SLOTS; s++) check_tables(s, eq_check.now[s]);
+  endtask
+
+  task test_adapt();
+    int  delays [SLOTS];
+    real rms;
+    real bound;
+    int  peak;
+
+    adapt_setup(delays);
+    wait_cycles(2000);
+    bound = residual_bound(background_rms(), 0.05, 4);
+    measure(3000, rms, peak);
+    $display("adapt: residual echo %0.2f rms (bound %0.2f), peak %0d, background %0.2f rms",
+             rms, bound, peak, background_rms());
+    if (rms > bound) fail($sformatf("residual echo %0.2f rms above the bound %0.2f", rms, bound));
+    if (eq_check.hypotheses.size() != 1)
+      fail($sformatf("%0d adaptation phases left", eq_check.hypotheses.size()));
+    adapt_finish();
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Held level and repeating patterns of period 2 to 8
+  //----------------------------------------------------------------------------
+  task test_patterns();
+    int  delays [SLOTS];
+    real rms;
+    real bound;
+    int  peak;
+    int  code;
+
+    adapt_setup(delays);
+    wait_cycles(1500);
+    bound = residual_bound(background_rms(), 0.05, 4);
+
+    stim.hold_code = $urandom_range(3, 0);
+    stim.tx_mode = TX_HOLD;
+    measure(600, rms, peak);
+    $display("patterns: level %0d held, residual %0.2f rms, echo %0.2f rms, peak %0d",
+             stim.hold_code, rms, eq_check.echo_rms(), peak);
+    if (rms > eq_check.echo_rms() + bound) fail($sformatf("adaptation diverges with level %0d held", stim.hold_code));
+
+    for (int p = 2; p <= 8; p++) begin
+      stim.tx_mode = TX_RANDOM;
+      wait_cycles(800);
+      stim.pattern.delete();
+      for (int i = 0; i < p; i++) stim.pattern.push_back($urandom_range(3, 0));
+      if (stim.pattern[0] == stim.pattern[1]) stim.pattern[1] = (stim.pattern[0] + 1) % 4;
+      stim.tx_mode = TX_PATTERN;
+      wait_cycles(300);
+      measure(500, rms, peak);
+      $display("patterns: period %0d (codes %p), residual %0.2f rms, echo %0.2f rms, peak %0d",
+               p, stim.pattern, rms, eq_check.echo_rms(), peak);
+      if (rms > eq_check.echo_rms() + bound)
+        fail($sformatf("adaptation diverges on the pattern %p of period %0d: residual %0.2f rms, echo alone %0.2f rms",
+                       stim.pattern, p, rms, eq_check.echo_rms()));
+    end
+
+    stim.tx_mode = TX_RANDOM;
+    wait_cycles(1500);
+    measure(1000, rms, peak);
+    $display("patterns: random again, residual %0.2f rms (bound %0.2f), peak %0d", rms, bound, peak);
+    if (rms > bound) fail($sformatf("residual echo %0.2f rms above the bound %0.2f after the patterns", rms, bound));
+    adapt_finish();
+    for (int s = 0; s < SLOTS; s++)
+      for (int t = 0; t < TAPS; t++)
+        for (int v = 0; v < LEVELS; v++)
+          if (eq_check.now[s].entry[t][v] >= ENTRY_MAX / 2 || eq_check.now[s].entry[t][v] <= ENTRY_MIN / 2)
+            fail($sformatf("slot %0d entry %0d.%0d ran away to %0d", s, t, v, eq_check.now[s].entry[t][v]));
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Delay tracking
+  //----------------------------------------------------------------------------
+  task wait_delay(int s, int expected, int limit, output bit reached);
+    int data;
+    int start = cycle;
+    reached = 0;
+    while (cycle < start + limit) begin
+      reg_read(REG_SLOT_DELAY + 16 * s, data);
+      if (data == expected) begin
+        reached = 1;
+        return;
+      end
+      if (data != regs.value[REG_SLOT_DELAY + 16 * s]) begin
+        fail($sformatf("slot %0d moved to %0d, expected %0d", s, data, expected));
+        return;
+      end
+    end
+    fail($sformatf("slot %0d did not move to delay %0d within %0d cycles", s, expected, limit));
+  endtask
+
+  // A move with adaptation off: the checker takes either table set until
+  // the new delay reads back
+  task tracked_move(int s, int direction, int moves);
+    slot_model moved = eq_check.now[s].copy();
+    bit reached;
+    void'(moved.move(direction));
+    eq_check.begin_change(s, moved, 1);
+    wait_delay(s, moved.delay, 6000, reached);
+    eq_check.end_change(s, cycle, 1);
+    if (!reached) return;
+    regs.value[REG_SLOT_DELAY + 16 * s] = moved.delay;
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++)
+        regs.value[table_addr(s, t, v)] = moved.entry[t][v];
+    check_tables(s, moved);
+    reg_expect(REG_SLOT_STAT + 16 * s, moves << 8, 'hFF00);
+  endtask
+
+  task test_drift();
+    int  entries [TAPS][LEVELS];
+    int  delay;
+    int  data;
+    real rms;
+    real bound;
+    int  peak;
+    bit  reached;
+
+    channel_background(2.0, 1.0);
+    exact_slots = 1;
+
+    // Slot 0 with fixed tables follows energy at its late lag, then at its early lag
+    delay = $urandom_range(11000, 200);
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(delay + 3 - 1, 14.0, 0.0, 0.0);
+    random_tables(entries, 12000);
+    load_tables(0, entries);
+    reg_write(REG_SLOT_DELAY, delay);
+    reg_write(REG_SLOT_CFG, slot_cfg(1, 0, 0, 0, 2, 24));
+    wait_cycles(100);
+    reg_write(REG_SLOT_CFG, slot_cfg(1, 0, 1, 0, 2, 24));
+    tracked_move(0, 1, 1);
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(delay - 1, 14.0, 0.0, 0.0);
+    tracked_move(0, -1, 2);
+    wait_cycles(600);
+    reg_check(REG_SLOT_DELAY);
+    reg_write(REG_SLOT_CFG, 0);
+
+    // No move past either end of the delay range
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(-1, 14.0, 0.0, 0.0);
+    stim.channel.add_echo(DELAY_MAX + 2, 14.0, 0.0, 0.0);
+    random_tables(entries, 12000);
+    load_tables(1, entries);
+    random_tables(entries, 12000);
+    load_tables(2, entries);
+    reg_write(REG_SLOT_DELAY + 16, DELAY_MIN);
+    reg_write(REG_SLOT_DELAY + 32, DELAY_MAX);
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(1, 0, 1, 0, 2, 24));
+    reg_write(REG_SLOT_CFG + 32, slot_cfg(1, 0, 1, 0, 2, 24));
+    wait_cycles(2000);
+    reg_check(REG_SLOT_DELAY + 16);
+    reg_check(REG_SLOT_DELAY + 32);
+    check_tables(1, slot_from_registers(1));
+    check_tables(2, slot_from_registers(2));
+    reg_write(REG_SLOT_CFG + 16, 0);
+    reg_write(REG_SLOT_CFG + 32, 0);
+
+    // Slot 3 adapts and follows a one-symbol drift each way
+    exact_slots = 0;
+    delay = $urandom_range(11000, 200);
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(delay, 12.0, 0.5, 0.5);
+    reg_write(REG_SLOT_DELAY + 48, delay);
+    reg_write(REG_SLOT_CFG + 48, slot_cfg(1, 1, 1, 3, 2, 24));
+    wait_cycles(1500);
+    reg_check(REG_SLOT_DELAY + 48);
+    bound = residual_bound(background_rms(), 0.05, 1);
+    for (int step = 0; step < 2; step++) begin
+      stim.channel.echo_delay[0] = delay + 1 - step;
+      wait_delay(3, delay + 1 - step, 6000, reached);
+      regs.value[REG_SLOT_DELAY + 48] = delay + 1 - step;
+      wait_cycles(1500);
+      measure(1000, rms, peak);
+      $display("drift: slot 3 at delay %0d, residual %0.2f rms (bound %0.2f)", delay + 1 - step, rms, bound);
+      if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f after a drift", rms, bound));
+    end
+    reg_expect(REG_SLOT_STAT + 48, 2 << 8, 'hFF00);
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Echoes at both ends of the delay range, and a scan right after reset
+  //----------------------------------------------------------------------------
+  task check_periodic_bins(int first_lag, int last_lag, int k, ref int profile []);
+    int expected;
+    for (int b = first_lag; b <= last_lag; b++) begin
+      expected = log_magnitude(stim.periodic_acc(b, k));
+      if (profile[b] != expected) fail($sformatf("profile bin %0d reads %0d, expected %0d", b, profile[b], expected));
+    end
+  endtask
+
+  task test_range();
+    int  profile [] = new[LAG_COUNT];
+    bit  loaded [SLOTS];
+    int  first_lag;
+    int  last_lag;
+    real rms;
+    real bound;
+    int  peak;
+    int  k = 8;
+
+    // Last windows right after reset wait for the history to cover them
+    scan(windows - 4, windows - 1, 6, 0, 0, 8, loaded);
+    scan_lags(lags, windows - 4, windows - 1, first_lag, last_lag);
+    read_bins(first_lag - 16, last_lag, profile);
+    check_periodic_bins(first_lag, last_lag, 6, profile);
+    for (int b = first_lag - 16; b < first_lag; b++)
+      if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
+
+    // Echoes centred on lags 2 and 12,285
+    stim.tx_mode = TX_RANDOM;
+    stim.rx_mode = RX_CHANNEL;
+    channel_background(3.0, 1.5);
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(DELAY_MIN, 10.0, 0.3, 0.4);
+    stim.channel.add_echo(DELAY_MAX, -10.0, 0.3, 0.4);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(0, 1, 0, 3));
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+
+    scan(0, 0, k, 1, search_threshold(k, 120), 8, loaded);
+    if (!loaded[0] || regs.value[REG_SLOT_DELAY] != DELAY_MIN) fail("echo at the lowest delay not loaded into slot 0");
+    scan(windows - 1, windows - 1, k, 1, search_threshold(k, 120), 8, loaded);
+    if (!loaded[1] || regs.value[REG_SLOT_DELAY + 16] != DELAY_MAX) fail("echo at the highest delay not loaded into slot 1");
+    wait_cycles(2000);
+    bound = residual_bound(background_rms(), 0.05, 2);
+    measure(1500, rms, peak);
+    $display("range: residual echo %0.2f rms (bound %0.2f), peak %0d", rms, bound, peak);
+    if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f", rms, bound));
+
+    // Cancelled echoes are not found again
+    scan(0, 0, k, 1, search_threshold(k, 120), 8, loaded);
+    scan(windows - 1, windows - 1, k, 1, search_threshold(k, 120), 8, loaded);
+    for (int s = 0; s < SLOTS; s++) if (loaded[s]) fail($sformatf("slot %0d loaded on a cancelled echo", s));
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Peak search cases
+  //----------------------------------------------------------------------------
+  task test_search();
+    int  entries [TAPS][LEVELS];
+    int  profile [] = new[LAG_COUNT];
+    int  earlier [] = new[LAG_COUNT];
+    bit  loaded [SLOTS];
+    int  centre [4];
+    int  first = 2;
+    int  last = 5;
+    int  low;
+    int  high;
+    int  first_lag;
+    int  last_lag;
+    int  status;
+    int  data;
+    real rms;
+    real bound;
+    int  peak;
+    int  k = 8;
+    int  level = 120;
+    int  freed;
+    slot_model state;
+
+    channel_background(3.0, 1.5);
+    scan_lags(lags, first, last, low, high);
+    centre[0] = low + 10;
+    centre[1] = low + (high - low) / 3;
+    centre[2] = low + 2 * (high - low) / 3;
+    centre[3] = high - 10;
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(centre[0] - 1, 11.0, 0.3, 0.4);
+    stim.channel.add_echo(centre[1] - 1, -9.0, 0.4, 0.3);
+    stim.channel.add_echo(centre[2] - 1, 8.0, 0.35, 0.35);
+
+    // Slot 1 in use elsewhere, slot 3 preloaded with adaptation off
+    reg_write(REG_SLOT_DELAY + 16, 6000);
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(1, 0, 0, 0));
+    random_tables(entries, 50000);
+    load_tables(3, entries);
+    reg_write(REG_SLOT_CFG, slot_cfg(0, 1, 0, 3));
+    reg_write(REG_SLOT_CFG + 32, slot_cfg(0, 1, 0, 3));
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    if (!loaded[0] || !loaded[2] || !loaded[3] || loaded[1]) fail("search did not load slots 0, 2 and 3 alone");
+    if (regs.value[REG_SLOT_DELAY] != centre[0] - 1) fail("strongest echo not in slot 0");
+    state = slot_from_registers(3);
+    check_tables(3, state);
+    reg_write(REG_SLOT_CFG + 48, slot_cfg(1, 1, 0, 3));
+    wait_cycles(2000);
+
+    // A second scan keeps the cancelled echoes and gives a new weak one to slot 1
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(0, 1, 0, 3));
+    stim.channel.add_echo(centre[3] - 1, 6.0, 0.3, 0.3);
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    if (!loaded[1] || loaded[0] || loaded[2] || loaded[3]) fail("second search did not load slot 1 alone");
+    if (regs.value[REG_SLOT_DELAY + 16] != centre[3] - 1) fail("weak echo not in slot 1");
+    wait_cycles(2000);
+    bound = residual_bound(background_rms(), 0.05, 4);
+    measure(1000, rms, peak);
+    $display("search: four echoes, residual %0.2f rms (bound %0.2f)", rms, bound);
+    if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f", rms, bound));
+
+    // A slot marked free stops cancelling and is found and loaded again
+    freed = regs.value[REG_SLOT_DELAY + 32];
+    reg_write(REG_SLOT_CFG + 32, slot_cfg(0, 1, 0, 3));
+    wait_cycles(200);
+    measure(500, rms, peak);
+    $display("search: slot 2 free, residual %0.2f rms", rms);
+    if (rms < 2.0 * bound) fail($sformatf("residual %0.2f rms with slot 2 free, its echo did not return", rms));
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    if (!loaded[2] || regs.value[REG_SLOT_DELAY + 32] != freed)
+      fail($sformatf("freed echo at delay %0d not loaded again into slot 2 (loaded %0d, delay %0d)",
+                     freed, loaded[2], regs.value[REG_SLOT_DELAY + 32]));
+    wait_cycles(2000);
+    measure(1000, rms, peak);
+    if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f after the reload", rms, bound));
+
+    // Noise only: the threshold keeps every slot free
+    stim.channel.clear_echoes();
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(0, 0, 0, 0));
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+    scan(first, last, k, 1, search_threshold(k, level - 16), 8, loaded);
+    reg_read(REG_STATUS, status);
+    if (((status >> 12) & 'hF) != 0) fail("search loaded a slot on a noise-only channel");
+
+    // Partial scan with an odd first window writes its windows alone
+    scan_lags(lags, 7, 8, first_lag, last_lag);
+    read_bins(first_lag - 16, last_lag + 16, earlier);
+    scan(7, 8, 6, 0, 0, 8, loaded);
+    read_bins(first_lag - 16, last_lag + 16, profile);
+    for (int b = first_lag - 16; b <= last_lag + 16; b++) begin
+      if ((b < first_lag || b > last_lag) && profile[b] != earlier[b])
+        fail($sformatf("unscanned bin %0d changed from %0d to %0d", b, earlier[b], profile[b]));
+      if (b >= first_lag && b <= last_lag && profile[b] == 0) fail($sformatf("scanned bin %0d reads 0", b));
+    end
+  endtask
+
+  //----------------------------------------------------------------------------
+  // Register map and profile reads under contention
+  //----------------------------------------------------------------------------
+  task test_registers();
+    int unmapped [] = '{'h0018, 'h001C, 'h0030, 'h003C, 'h004C, 'h007C, 'h0080, 'h00FC, 'h0130,
+                        'h017C, 'h0200, 'h1000, 'h7FFC, REG_PROFILE + LAG_COUNT, 'hFFFC};
+    int read_only [] = '{REG_ID, REG_STATUS, REG_SLOT_STAT, REG_SLOT_STAT + 48, REG_PROFILE, REG_PROFILE + 4 * 3071};
+    int writable [$];
+    int profile [] = new[LAG_COUNT];
+    int first_lag;
+    int last_lag;
+    int addr;
+    int data;
+    int status;
+    int strb;
+    int expected;
+    int old_bin;
+    int new_bin;
+    bit loaded [SLOTS];
+    bit slverr;
+    bit aborted;
+    int access_cycles;
+    int rdata;
+
+    // Reset values
+    check_reset_values();
+    reg_read(REG_STATUS, status);
+    if ((status & 'hFFFF) != 'h00F8) fail($sformatf("STATUS 0x%08x after reset", status));
+    for (int s = 0; s < SLOTS; s++) reg_expect(REG_SLOT_STAT + 16 * s, 1);
+    for (int s = 0; s < SLOTS; s++)
+      for (int e = 0; e < ENTRIES; e++) reg_check(REG_TABLE + 64 * s + 4 * e);
+    expect_zero_bins(0, 15);
+    expect_zero_bins(4096, 4111);
+    expect_zero_bins(LAG_COUNT - 16, LAG_COUNT - 1);
+
+    // Refused accesses change nothing
+    foreach (unmapped[i]) begin
+      reg_refused(0, unmapped[i]);
+      reg_refused(1, unmapped[i], 'h12345678);
+    end
+    foreach (read_only[i]) reg_refused(1, read_only[i], 'h5A5A5A5A);
+    reg_check(REG_ID);
+    reg_expect(REG_SLOT_STAT + 48, 1);
+
+    // Random writes with random strobes, read back through the model
+    foreach (regs.value[a]) if (regs.writable(a) && a != REG_CTRL) writable.push_back(a);
+    repeat (120) begin
+      addr = writable[$urandom_range(writable.size() - 1, 0)];
+      data = $urandom;
+      strb = $urandom_range(15, 0);
+      if ((addr & 'hFFC0) == REG_SLOT_CFG && (addr & 'hF) == 0) data &= ~32'h6;
+      reg_write(addr, data, strb);
+      reg_check(addr);
+    end
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+
+    // Clamps, sign extension and empty strobes
+    reg_write(REG_SCAN_CFG, 0);
+    reg_check(REG_SCAN_CFG);
+    reg_write(REG_SCAN_CFG, 31);
+    reg_check(REG_SCAN_CFG);
+    reg_write(REG_SCAN_CFG, 'h26);
+    reg_check(REG_SCAN_CFG);
+    reg_write(REG_SCAN_RANGE, 'h03FF03FF);
+    reg_expect(REG_SCAN_RANGE, ((windows - 1) << 16) | (windows - 1));
+    reg_write(REG_SLOT_DELAY + 16, 0);
+    reg_expect(REG_SLOT_DELAY + 16, DELAY_MIN);
+    reg_write(REG_SLOT_DELAY + 16, 'h3FFF);
+    reg_expect(REG_SLOT_DELAY + 16, DELAY_MAX);
+    reg_write(REG_SLOT_DELAY + 16, DELAY_MAX + 1);
+    reg_expect(REG_SLOT_DELAY + 16, DELAY_MAX);
+    reg_write(table_addr(2, 1, 3), 'h00100000);
+    reg_expect(table_addr(2, 1, 3), 'hFFF00000);
+    reg_write(table_addr(2, 1, 3), 'h7FFFFFFF);
+    reg_expect(table_addr(2, 1, 3), -1);
+    reg_write(table_addr(2, 1, 3), 'h000FFFFF);
+    reg_expect(table_addr(2, 1, 3), ENTRY_MAX);
+    reg_write(REG_SLOT_CFG + 32, slot_cfg(0, 0, 0, 2, 15, 'hFFFF));
+    reg_check(REG_SLOT_CFG + 32);
+    reg_write(REG_STEP + 8, 'h7FFF);
+    reg_expect(REG_STEP + 8, 'h3FFF);
+    reg_write(REG_STEP + 8, 0, 0);
+    reg_expect(REG_STEP + 8, 'h3FFF);
+    reg_write(REG_CTRL, 1 << CTRL_SEARCH_EN, 0);
+    reg_expect(REG_CTRL, 0);
+    reg_write(REG_CTRL, (1 << CTRL_SEARCH_EN) | (1 << CTRL_ERROR_CLEAR));
+    reg_expect(REG_CTRL, 1 << CTRL_SEARCH_EN);
+    reg_write(REG_CTRL, 0);
+    reg_write(REG_SLOT_CFG + 32, 0);
+    for (int m = 0; m < LEVELS; m++) reg_write(REG_STEP + 4 * m, STEP_RESET[m]);
+
+    // Profile of the periodic input, read while the scan writes it
+    reg_write(REG_SCAN_CFG, 6);
+    reg_write(REG_SCAN_RANGE, (13 << 16) | 10);
+    scan_lags(lags, 10, 13, first_lag, last_lag);
+    reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        reg_write(REG_SCAN_CFG, 7);
+        reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
+        apb_transfer(1, REG_SCAN_CFG, 9, 15, rdata, slverr, access_cycles, aborted);
+        apb_transfer(1, REG_SCAN_RANGE, 'h00200020, 15, rdata, slverr, access_cycles, aborted);
+        reg_check(REG_SCAN_CFG);
+        reg_check(REG_SCAN_RANGE);
+        reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
+      end
+      do begin
+        addr = first_lag + 4 * $urandom_range((last_lag - first_lag) / 4, 0);
+        reg_read(REG_PROFILE + addr, data);
+        reg_read(REG_STATUS, status);
+        for (int b = 0; b < 4; b++) begin
+          old_bin = pass == 0 ? 0 : log_magnitude(stim.periodic_acc(addr + b, 6));
+          new_bin = log_magnitude(stim.periodic_acc(addr + b, 6 + pass));
+          if (!(((data >> (8 * b)) & 'hFF) inside {old_bin, new_bin}))
+            fail($sformatf("bin %0d reads %0d during a scan, expected %0d or %0d", addr + b, (data >> (8 * b)) & 'hFF, old_bin, new_bin));
+        end
+      end while (status[STATUS_SCAN_BUSY]);
+      read_bins(first_lag - 16, last_lag + 16, profile);
+      check_periodic_bins(first_lag, last_lag, 6 + pass, profile);
+      for (int b = first_lag - 16; b < first_lag; b++) if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
+      for (int b = last_lag + 1; b <= last_lag + 16; b++) if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
+    end
+
+    // Core reset: profile clear, then reset values again
+    wait_cycles(50);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_bridge();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_PROF_CLEAR]) fail("STATUS.prof_clear low right after a core reset");
+    reg_read(REG_PROFILE + first_lag, data);
+    if (data != 0) fail($sformatf("profile reads 0x%08x after the clear", data));
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_PROF_CLEAR]) fail("STATUS.prof_clear still high after a profile read waited for the clear");
+    check_reset_values();
+    wait_aligned();
+  endtask
+
+  // Simulated time allowed for each test
+  function real watchdog_ns(string name);
+    case (name)
+      "workload":  return 150.0e3;
+      "lanes":     return 60.0e3;
+      "resets":    return 200.0e3;
+      "exact":     return 120.0e3;
+      "adapt":     return 60.0e3;
+      "patterns":  return 120.0e3;
+      "drift":     return 150.0e3;
+      "range":     return 100.0e3;
+      "search":    return 150.0e3;
+      "registers": return 150.0e3;
+      default:     return 100.0e3;
+    endcase
+  endfunction
+
+  // Periodic input for the exact profile checks, from before the first reset
+  function void prepare_source();
+    if (test_name == "registers" || test_name == "range") begin
+      stim.set_periodic();
+      stim.tx_mode = TX_PERIODIC;
+      stim.rx_mode = RX_PERIODIC;
+    end
+  endfunction
+
+  task run();
+    case (test_name)
+      "workload":  test_workload();
+      "lanes":     test_lanes();
+      "resets":    test_resets();
+      "exact":     test_exact();
+      "adapt":     test_adapt();
+      "patterns":  test_patterns();
+      "drift":     test_drift();
+      "range":     test_range();
+      "search":    test_search();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+endclass
