@@ -66,8 +66,8 @@ Profile macro: clear, locator write, peak        One access a cycle in that orde
 search read and APB read in one cycle            read during a scan returns the bin as it is when served.
 APB write to a table entry in the cycle that     The APB value is written, and that cycle's update of that
 adaptation updates it                            entry is lost. Other entries update as usual.
-Both residual samples select one entry           Both deltas are added in the same cycle, unless the skip rule
-                                                 of the specification skips the cycle.
+Both residual samples select one entry           The entry moves by half the step times the sum of both
+                                                 residuals, unless the skip rule skips the update.
 APB write to ``SLOT_DELAY`` in the cycle of a    The written delay is taken, the move is dropped, the tables
 tracking move                                    do not shift, and the sums restart.
 Peak search load and APB write of ``SLOT_DELAY`` The load wins.

@@ -198,8 +198,10 @@ Adaptation
 
 With ``adapt_en`` set on a slot in use, the tables are updated at every
 second ``core_clk`` edge, each time from two residual samples of one
-``eq_data`` word. Number the edges after the core reset's release n = 1, 2,
-3 and so on. The word registered at an even edge n updates the tables at edge
+``eq_data`` word. Number the ``core_clk`` edges from the release of the core
+domain's synchronized reset, n = 1, 2, 3 and so on (seen from the pin, the
+synchronizer can move this by one edge, so a testbench accepts either
+phase). The word registered at an even edge n updates the tables at edge
 n + 2, from its samples at positions a = j and b = j + 12, where
 j = (n / 2) mod 12. Words at odd edges are not used. For each of the 12
 entries,
@@ -215,7 +217,8 @@ where delta is
   it,
 - zero when neither does.
 
-The products have 22 bits with 12 fraction bits. The step is the slot's
+The products have 22 bits with 12 fraction bits (the sum of both residuals
+times the step needs 23 before it is halved). The step is the slot's
 entry of the step table (14-bit unsigned, 12 fraction bits, reset values 2,
 4, 41 and 205 for 2mu = 0.0005, 0.001, 0.01 and 0.05). This is the LMS
 update of the adaptive canceller in *Diseño e implementación sobre FPGA de un
@@ -246,7 +249,9 @@ margin of 1.67 for any pattern. (An update in every cycle would have a
 four-edge loop, E(k+4) = E(k+3) - g E(k), stable only below 0.445, which
 repeating patterns of period 5 exceed.) The testbench adapts four slots at
 0.05 with random symbols, with one level held, and with repeating patterns
-of period 2 to 8.
+of period 2 to 8. Samples a and b lie 12 symbols apart, so with one level
+held, or a pattern whose period divides 12 (2, 3, 4, 6), the skip rule skips
+every update and the tables stay as they are; periods 5, 7 and 8 adapt.
 
 Free and in use
 ~~~~~~~~~~~~~~~
@@ -267,7 +272,7 @@ the update, counting only words with ``eq_valid`` high that the update skip
 rule does not skip; a window therefore spans at least twice its count in
 cycles. A window also ends at once when
 ``track_log2`` is lowered below the count reached. Three edges after the
-window's last counted cycle it moves the delay to D-1 when
+registering edge of the window's last counted word it moves the delay to D-1 when
 abs(E) > abs(L) + 256 * ``track_thr``, or to D+1 when
 abs(L) > abs(E) + 256 * ``track_thr``, within the delay range, and counts the
 move in ``SLOT_STAT.moves``. On a move to D-1 the tables shift: tap 0 takes

@@ -3,10 +3,11 @@
 //
 // A history reader delivers the 28 symbols at lags D-1 to D+3 two edges ahead
 // of each eq_data word, and the estimate register sums the three selected
-// entries one edge ahead. The residual comes back on eq_data, two of its
-// samples are multiplied by the step in the next cycle, and the product
-// register updates the entries one cycle later, which closes the four-cycle
-// loop. Early/late sums on the same two samples move D by one symbol.
+// entries one edge ahead. Every second word comes back as the residual to
+// adapt on. Two of its samples are multiplied by the step in the next cycle,
+// and the product register updates the entries one cycle later, which closes
+// the four-cycle loop. Early/late sums on the same two samples move D by one
+// symbol.
 module canceller_slot
   import belukha_pkg::*;
 (
@@ -43,13 +44,14 @@ module canceller_slot
   output logic [SAMPLES*EST_W-1:0]   est
 );
 
-  localparam int WIDTH   = 28;
-  localparam int HALF    = SAMPLES / 2;
-  localparam int DELTA_W = ENTRY_W + 2;
-  localparam int SUM_W   = ENTRY_W + 2;
-  localparam int TERM_W  = SAMPLE_W + 3;
-  localparam int DIFF_W  = TRACK_ACC_W + 1;
-  localparam int LAG_MAX = DELAY_MAX - 1;
+  localparam int WIDTH     = 28;
+  localparam int HALF      = SAMPLES / 2;
+  localparam int DELTA_W   = ENTRY_W + 1;
+  localparam int PRODUCT_W = ENTRY_W + 2;
+  localparam int SUM_W     = ENTRY_W + 2;
+  localparam int TERM_W    = SAMPLE_W + 3;
+  localparam int DIFF_W    = TRACK_ACC_W + 1;
+  localparam int LAG_MAX   = DELAY_MAX - 1;
 
   // Delay, held as the reader's lag D - 1
   // Load beats an APB write, and both beat a tracking move.
@@ -214,16 +216,16 @@ module canceller_slot
   end
 
   // Update pipeline
-  // The symbols of samples a = j and b = j + 12 travel with the eq_data word
-  // that their estimate served. They are captured with the estimate and pass
-  // two more stages up to the product register. A delay change drops the
-  // words in flight, because their symbols belong to the old delay. The ring
-  // j_ring runs two cycles ahead of the eq_data word, which gets j = n mod 12
-  // at the n-th edge after reset.
+  // Only the words registered at even edges after reset adapt and track. The
+  // symbols of their samples a = j and b = j + 12 are captured at the odd edge
+  // before the word and held up to the product edge after it. The cycles that
+  // end in odd edges are those with hist_phase high. The ring leads the word at
+  // the product stage by one j. A delay change at any of the four edges up to
+  // the product edge drops the word, because its symbols belong to the old
+  // delay.
   localparam int SPAN = 5;  // early, taps 0 to 2, late
 
   typedef struct packed {
-    logic [HALF-1:0]      j;
     logic [SPAN-1:0][1:0] code_a;
     logic [SPAN-1:0][1:0] code_b;
   } pair_symbols_t;
@@ -239,18 +241,16 @@ module canceller_slot
   logic [HALF-1:0] j_ring;
   logic            lag_change_q;
   pair_symbols_t   capture;
-  pair_symbols_t   stage1;
-  pair_symbols_t   stage2;
+  pair_symbols_t   pair;
   pair_flags_t     capture_flags;
-  pair_flags_t     stage1_flags;
-  pair_flags_t     stage2_flags;
+  pair_flags_t     pair_flags;
+  logic            pair_clk;
 
   // The pair sits at symbols 23 - j (a) and 11 - j (b) onward
   always_comb begin
     logic [SPAN-1:0] valid_a;
     logic [SPAN-1:0] valid_b;
     logic [1:0]      same;
-    capture.j      = j_ring;
     capture.code_a = '0;
     capture.code_b = '0;
     valid_a        = '0;
@@ -269,53 +269,66 @@ module canceller_slot
     capture_flags.late_a  = valid_a[4];
     capture_flags.early_b = valid_b[0];
     capture_flags.late_b  = valid_b[4];
-    capture_flags.ok      = (&valid_a[3:1]) && (&valid_b[3:1]) && same < 2'd2 && !lag_change_q;
+    capture_flags.ok      = (&valid_a[3:1]) && (&valid_b[3:1]) && same < 2'd2 && !lag_change_q && !lag_change;
   end
 
-  always_ff @(posedge clk) begin
-    stage1 <= capture;
-    stage2 <= stage1;
+  clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (hist_phase || !rst_n),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair <= capture;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    if (!rst_n) begin
+      j_ring     <= HALF'(1 << 1);
+      pair_flags <= '0;
+    end else begin
+      j_ring     <= {j_ring[HALF-2:0], j_ring[HALF-1]};
+      pair_flags <= capture_flags;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      j_ring       <= HALF'(1 << 2);
       lag_change_q <= 1'b0;
-      stage1_flags <= '0;
-      stage2_flags <= '0;
     end else begin
-      j_ring       <= {j_ring[HALF-2:0], j_ring[HALF-1]};
       lag_change_q <= lag_change;
-      stage1_flags <= lag_change ? '0 : capture_flags;
-      stage2_flags <= lag_change ? '0 : stage1_flags;
     end
   end
 
   // Product register, one cycle after eq_data
-  // Besides the two products we keep their sum, so that an entry that both
-  // samples select still takes a two-input add in the loop.
+  // Besides the two products we keep half their sum, the delta of an entry
+  // that both samples select, so that the loop holds only a two-input add.
   logic signed [SAMPLE_W-1:0] residual_a;
   logic signed [SAMPLE_W-1:0] residual_b;
   logic signed [DELTA_W-1:0]  product_a;
   logic signed [DELTA_W-1:0]  product_b;
-  logic signed [DELTA_W-1:0]  product_ab;
+  logic signed [DELTA_W-1:0]  product_mean;
   logic signed [TERM_W-1:0]   early_term;
   logic signed [TERM_W-1:0]   late_term;
   logic [LEVELS-1:0]          hit_a [TAPS];
   logic [LEVELS-1:0]          hit_b [TAPS];
   logic                       adapting;
   logic                       counting;
-  logic                       stage2_ok;
+  logic                       pair_ok;
 
   always_comb begin
     residual_a = '0;
     residual_b = '0;
     for (int i = 0; i < HALF; i++) begin
-      residual_a = residual_a | (residual[SAMPLE_W*i +: SAMPLE_W] & {SAMPLE_W{stage2.j[i]}});
-      residual_b = residual_b | (residual[SAMPLE_W*(i + HALF) +: SAMPLE_W] & {SAMPLE_W{stage2.j[i]}});
+      residual_a = residual_a | (residual[SAMPLE_W*i +: SAMPLE_W] & {SAMPLE_W{j_ring[(i + 1) % HALF]}});
+      residual_b = residual_b | (residual[SAMPLE_W*(i + HALF) +: SAMPLE_W] & {SAMPLE_W{j_ring[(i + 1) % HALF]}});
     end
   end
-  assign stage2_ok  = stage2_flags.ok && !lag_change && residual_valid;
+
+  // The pair register already holds the next word's symbols in the cycle
+  // after an odd edge, so hist_phase must qualify it
+  assign pair_ok = pair_flags.ok && hist_phase && !lag_change && !lag_change_q && residual_valid;
 
   // Residual times the level of a symbol: -3, -1, +1 or +3, zero if invalid
   function automatic logic signed [TERM_W-1:0] level_term(logic [1:0] code, logic valid,
@@ -336,12 +349,12 @@ module canceller_slot
   // Step times a signed value of up to 10 bits, as a radix-4 Booth sum: five
   // digits of -2 to +2 select 0, step or 2 step, and a negative digit adds
   // its one in the carry vector, so the adder tree stays shallow.
-  function automatic logic signed [DELTA_W-1:0] step_product(logic [STEP_W-1:0] factor,
-                                                              logic signed [9:0] value);
-    logic [10:0]                padded;
-    logic signed [DELTA_W-1:0] partial;
-    logic [DELTA_W-1:0]        carries;
-    logic signed [DELTA_W-1:0] total;
+  function automatic logic signed [PRODUCT_W-1:0] step_product(logic [STEP_W-1:0] factor,
+                                                                logic signed [9:0] value);
+    logic [10:0]                 padded;
+    logic signed [PRODUCT_W-1:0] partial;
+    logic [PRODUCT_W-1:0]        carries;
+    logic signed [PRODUCT_W-1:0] total;
     padded  = {value, 1'b0};
     total   = '0;
     carries = '0;
@@ -356,7 +369,7 @@ module canceller_slot
         3'b101, 3'b110: magnitude = {2'b00, factor};
         default:        magnitude = '0;
       endcase
-      partial = DELTA_W'($signed({1'b0, magnitude}));
+      partial = PRODUCT_W'($signed({1'b0, magnitude}));
       if (digit[2] && digit != 3'b111) begin
         partial = ~partial;
         carries[2*i] = 1'b1;
@@ -378,14 +391,19 @@ module canceller_slot
     end
   end
 
-  always_ff @(posedge clk) begin
-    product_a  <= step_product(step_held, 10'(residual_a));
-    product_b  <= step_product(step_held, 10'(residual_b));
-    product_ab <= step_product(step_held, 10'(residual_a) + 10'(residual_b));
-    early_term <= level_term(stage2.code_a[0], stage2_flags.early_a, residual_a)
-                + level_term(stage2.code_b[0], stage2_flags.early_b, residual_b);
-    late_term  <= level_term(stage2.code_a[4], stage2_flags.late_a, residual_a)
-                + level_term(stage2.code_b[4], stage2_flags.late_b, residual_b);
+  // A single product fits DELTA_W bits, and so does half the sum
+  logic signed [PRODUCT_W-1:0] product_sum;
+
+  assign product_sum = step_product(step_held, 10'(residual_a) + 10'(residual_b));
+
+  always_ff @(posedge pair_clk) begin
+    product_a    <= DELTA_W'(step_product(step_held, 10'(residual_a)));
+    product_b    <= DELTA_W'(step_product(step_held, 10'(residual_b)));
+    product_mean <= DELTA_W'(product_sum >>> 1);
+    early_term   <= level_term(pair.code_a[0], pair_flags.early_a, residual_a)
+                  + level_term(pair.code_b[0], pair_flags.early_b, residual_b);
+    late_term    <= level_term(pair.code_a[4], pair_flags.late_a, residual_a)
+                  + level_term(pair.code_b[4], pair_flags.late_b, residual_b);
   end
 
   always_ff @(posedge clk) begin
@@ -397,21 +415,21 @@ module canceller_slot
         hit_b[t] <= '0;
       end
     end else begin
-      adapting <= stage2_ok && adapt_en && in_use;
-      counting <= stage2_ok;
+      adapting <= pair_ok && adapt_en && in_use;
+      counting <= pair_ok;
       for (int t = 0; t < TAPS; t++) begin
         for (int v = 0; v < LEVELS; v++) begin
-          hit_a[t][v] <= stage2_ok && adapt_en && in_use && stage2.code_a[t+1] == 2'(v);
-          hit_b[t][v] <= stage2_ok && adapt_en && in_use && stage2.code_b[t+1] == 2'(v);
+          hit_a[t][v] <= pair_ok && adapt_en && in_use && pair.code_a[t+1] == 2'(v);
+          hit_b[t][v] <= pair_ok && adapt_en && in_use && pair.code_b[t+1] == 2'(v);
         end
       end
     end
   end
 
   // Table update
-  // entry + delta_a + delta_b with 21-bit saturation in one cycle. The APB
-  // write replaces that cycle's update of its entry, a clear beats both, and
-  // the shift after a tracking move comes from the table as it stood.
+  // entry + delta with 21-bit saturation in one cycle. The APB write replaces
+  // that cycle's update of its entry, a clear beats both, and the shift after
+  // a tracking move comes from the table as it stood.
   logic table_clk;
 
   clock_gate u_table_gate (
@@ -432,7 +450,7 @@ module canceller_slot
     for (int t = 0; t < TAPS; t++) begin
       for (int v = 0; v < LEVELS; v++) begin
         logic signed [DELTA_W-1:0] delta;
-        delta = (hit_a[t][v] && hit_b[t][v]) ? product_ab
+        delta = (hit_a[t][v] && hit_b[t][v]) ? product_mean
               : hit_a[t][v] ? product_a
               : hit_b[t][v] ? product_b
               : '0;
@@ -465,7 +483,7 @@ module canceller_slot
   assign table_rd_value = ENTRY_W'(entries_flat >> (ENTRY_W * int'(table_index)));
 
   // Early/late tracking
-  // Sums run over 2^(6 + track_log2) counted cycles. At the end of a window
+  // Sums run over 2^(6 + track_log2) counted words. At the end of a window
   // the sums stand for one cycle while we form |E| - |L| as +-(E -+ L). The
   // comparison with the threshold follows, and the move one edge after it.
   // A window also ends at once when track_log2 drops below its count.
