@@ -93,7 +93,8 @@
       "+test=drift +seed=7",
       "+test=range +seed=8",
       "+test=search +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=track +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -231,9 +231,11 @@ largest residual in an update.
 An update is skipped whole when any of the six symbols of samples a and b is
 invalid, or when samples a and b select the same entry in two or three of
 the three tables. ``adapt_en`` and ``in_use`` are taken at the product edge,
-one edge before the update. After a delay write, a load or a tracking move at
-edge k, the updates at edges k+1 to k+4 are dropped, because their symbols
-belong to the old delay.
+one edge before the update. After a tracking move at edge k, the updates at
+edges k+1 to k+4 are dropped, because their symbols belong to the old delay.
+After a delay write or a load at edge k, the updates at edges k+1 to k+19 are
+dropped: the words registered during the 16-cycle refill have no tap symbols
+to update with.
 
 Loop delay and margin. An entry change at edge k reaches the slot's estimate
 register at k+1, ``eq_data`` at k+2, the product register at k+3 and can

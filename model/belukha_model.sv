@@ -20,8 +20,13 @@ package belukha_model;
   localparam int DELAY_MAX       = 12284;
   localparam int LATENCY         = 8;
   localparam int REFILL_CYCLES   = 16;
-  localparam int ADAPT_DELAY     = 2;
   localparam int FRAME_MIN       = 16;
+
+  // Adaptation: a word at an even edge n updates at n + 2 from samples
+  // j and j + 12, j = (n / 2) mod 12
+  localparam int ADAPT_DELAY     = 2;
+  localparam int ADAPT_PAIRS     = 12;
+  localparam int STEP_DELAY      = 2;
 
   // Minimum reset lengths
   localparam int CORE_RESET_MIN  = 48;
@@ -247,20 +252,22 @@ package belukha_model;
       return shared >= 2;
     endfunction
 
-    // LMS update from residuals r_a and r_b of samples n_a and n_b
+    // LMS update from residuals r_a and r_b of samples n_a and n_b. An entry
+    // that both samples select takes the mean of the two products.
     function void update(symbol_history history, int step, int n_a, int r_a, int n_b, int r_b);
       int code_a;
       int code_b;
-      longint sum;
+      longint delta;
       if (update_skipped(history, n_a, n_b)) return;
       for (int t = 0; t < TAPS; t++) begin
         code_a = history.code_at(lag_symbol(n_a, delay + t));
         code_b = history.code_at(lag_symbol(n_b, delay + t));
         for (int v = 0; v < LEVELS; v++) begin
-          sum = entry[t][v];
-          if (code_a == v) sum += longint'(step) * r_a;
-          if (code_b == v) sum += longint'(step) * r_b;
-          entry[t][v] = sat21(sum);
+          if (code_a == v && code_b == v) delta = (longint'(step) * (r_a + r_b)) >>> 1;
+          else if (code_a == v) delta = longint'(step) * r_a;
+          else if (code_b == v) delta = longint'(step) * r_b;
+          else delta = 0;
+          entry[t][v] = sat21(longint'(entry[t][v]) + delta);
         end
       end
     endfunction
@@ -282,6 +289,13 @@ package belukha_model;
       return 1;
     endfunction
   endclass
+
+  // Position a of the update from the word at edge n after the core reset's
+  // release; -1 for a word that no update uses
+  function automatic int update_position(int n);
+    if (n <= 0 || n % 2 != 0) return -1;
+    return (n / 2) % ADAPT_PAIRS;
+  endfunction
 
   // Output row: sample minus the four estimates, saturated
   function automatic int output_sample(int sample, int estimate_sum);
@@ -329,6 +343,7 @@ package belukha_model;
   class register_model;
     int lags;
     int value [int];
+    bit locator_busy;
 
     function new(int lag_count);
       lags = lag_count;
@@ -336,6 +351,7 @@ package belukha_model;
     endfunction
 
     function void reset();
+      locator_busy = 0;
       value.delete();
       value[REG_ID] = (ID_VALUE << 8) | lags;
       value[REG_CTRL] = 0;
@@ -360,6 +376,22 @@ package belukha_model;
 
     function bit is_table(int addr);
       return addr >= REG_TABLE && addr < REG_TABLE + 64 * SLOTS && (addr & 'h30) != 'h30;
+    endfunction
+
+    function bit is_slot_delay(int addr);
+      return addr >= REG_SLOT_CFG && addr < REG_SLOT_CFG + 16 * SLOTS && (addr & 'hF) == 'h4;
+    endfunction
+
+    // Scan and search settings that a running scan or search holds
+    function bit is_locator_setting(int addr);
+      return addr == REG_SCAN_CFG || addr == REG_SCAN_RANGE || addr == REG_SEARCH_CFG;
+    endfunction
+
+    // A delay or table write whose strobes miss its field does nothing there
+    function bit reaches_field(int addr, int strb);
+      if (is_table(addr)) return (strb & 'h7) != 0;
+      if (is_slot_delay(addr)) return (strb & 'h3) != 0;
+      return strb != 0;
     endfunction
 
     function bit mapped(int addr);
@@ -407,6 +439,7 @@ package belukha_model;
     // Returns 1 when the write ends with slverr
     function bit write(int addr, int wdata, int strb);
       if (!writable(addr)) return 1;
+      if (locator_busy && is_locator_setting(addr)) return 0;
       value[addr] = merged(addr, wdata, strb);
       return 0;
     endfunction

@@ -44,7 +44,10 @@ class bench_base;
   typedef enum int {ST_DROP, ST_WAIT, ST_ALIGNED} valid_state_t;
 
   valid_state_t valid_state;
-  int drop_from;
+  bit drop_pending;
+  bit aligned_at_fall;
+  int drop_first;
+  int drop_by;
   int release_edge;
   int strobes_seen;
   int rise_expected;
@@ -54,6 +57,10 @@ class bench_base;
   bit in_core_reset;
   real core_fall_time;
   bit late_rise_reported;
+
+  // APB cycle count, for the idle check after an APB reset
+  int apb_cycle;
+  int apb_reset_cycle;
 
   // Throughput count
   bit     counting;
@@ -95,17 +102,31 @@ class bench_base;
 
   // eq_valid and eq_data against the reset and alignment rules, then the checker
   function void monitor(int c, logic [191:0] eq, logic valid);
-    if (valid_state == ST_DROP || valid_state == ST_WAIT) begin
-      if (c >= drop_from && !in_core_reset && valid_state == ST_WAIT) begin
-        if (stim.strobe_at(c) && c >= release_edge) begin
-          strobes_seen++;
-          if (strobes_seen == 2) rise_expected = c + LATENCY;
-        end
+    if (drop_pending) begin
+      if (c < drop_first) begin
+        if (aligned_at_fall && valid !== 1'b1)
+          fail($sformatf("eq_valid %b at edge %0d, before the third edge after core_rst_n fell at %0.3f ns",
+                         valid, c, core_fall_time));
+        eq_check.check(c, eq, 0);
+        return;
       end
-      if (c >= drop_from && (valid !== 1'b0 || eq !== '0) && !(valid_state == ST_WAIT && valid === 1'b1)) begin
-        if (c == drop_from)
-          fail($sformatf("eq_valid %b, eq_data nonzero %0d after edge %0d at %0.3f ns, the second edge after core_rst_n fell at %0.3f ns",
-                         valid, eq != '0, c, origin + c * period, core_fall_time));
+      if (c < drop_by && aligned_at_fall && valid === 1'b1) begin
+        eq_check.check(c, eq, 0);
+        return;
+      end
+      drop_pending = 0;
+      valid_state = ST_DROP;
+    end
+
+    if (valid_state == ST_DROP || valid_state == ST_WAIT) begin
+      if (valid_state == ST_WAIT && !in_core_reset && stim.strobe_at(c) && c >= release_edge) begin
+        strobes_seen++;
+        if (strobes_seen == 2) rise_expected = c + LATENCY;
+      end
+      if ((valid !== 1'b0 || eq !== '0) && !(valid_state == ST_WAIT && valid === 1'b1)) begin
+        if (c <= drop_by)
+          fail($sformatf("eq_valid %b, eq_data nonzero %0d after edge %0d; core_rst_n fell at %0.3f ns, so edge %0d is the fourth after it",
+                         valid, eq != '0, c, core_fall_time, drop_by));
         else
           fail($sformatf("eq_valid %b, eq_data nonzero %0d while the block is in reset or aligning", valid, eq != '0));
       end
@@ -133,6 +154,15 @@ class bench_base;
       end
       eq_check.check(c, eq, valid === 1'b1);
     end
+  endfunction
+
+  // apb_ready with no transfer on the bus, sampled after each falling edge.
+  // The first cycles after an APB reset falls are left out because the
+  // master drops a transfer there that the bridge has not yet seen reset.
+  function void apb_side(int m, bit sel_applied);
+    apb_cycle = m;
+    if (sel_applied || m < 4 || m < apb_reset_cycle + 4) return;
+    if (apb_ready !== 1'b1) fail($sformatf("apb_ready %b with no transfer on the bus", apb_ready));
   endfunction
 
   // Latency from the strobe edge to the eq_data edge of its marker word
@@ -226,6 +256,7 @@ class bench_base;
     int access_cycles;
     apb_transfer(0, addr, 0, 0, data, slverr, access_cycles, aborted);
     if (slverr) fail($sformatf("read of 0x%04x ended with slverr", addr));
+    if (addr == REG_STATUS && (data & 3) == 0) regs.locator_busy = 0;
   endtask
 
   task reg_expect(input int addr, input int expected, input int mask = -1);
@@ -270,6 +301,42 @@ class bench_base;
       eq_check.step[s] = regs.value[REG_STEP + 4 * ((regs.value[REG_SLOT_CFG + 16 * s] >> 4) & 3)];
   endfunction
 
+  // During exact adaptation a step, table or delay write becomes a pending
+  // event of the checker. Other slot changes are not followed there.
+  function adapt_event exact_write_event(int addr, int data, int strb);
+    adapt_event write_event = new();
+    int s = slot_of(addr);
+    bit any = 0;
+    if (regs.is_slot_delay(addr)) begin
+      if (!regs.reaches_field(addr, strb)) return null;
+      write_event.kind = EVENT_DELAY;
+      write_event.slot = s;
+      write_event.new_delay = regs.value[addr];
+      return write_event;
+    end
+    if (regs.is_table(addr)) begin
+      if (!regs.reaches_field(addr, strb)) return null;
+      write_event.kind = EVENT_TABLE;
+      write_event.slot = s;
+      write_event.tap = ((addr - REG_TABLE) % 64) / 16;
+      write_event.level = ((addr - REG_TABLE) % 16) / 4;
+      write_event.wdata = data;
+      write_event.strb = strb;
+      return write_event;
+    end
+    if (s >= 0 && !(addr == REG_SLOT_CFG + 16 * s)) begin
+      fail($sformatf("bench writes 0x%04x during exact adaptation", addr));
+      return null;
+    end
+    write_event.kind = EVENT_STEP;
+    for (int n = 0; n < SLOTS; n++) begin
+      write_event.new_step[n] = regs.value[REG_STEP + 4 * ((regs.value[REG_SLOT_CFG + 16 * n] >> 4) & 3)];
+      write_event.changes[n] = write_event.new_step[n] != eq_check.step[n];
+      if (write_event.changes[n]) any = 1;
+    end
+    return any ? write_event : null;
+  endfunction
+
   // Write that must succeed; slot changes are announced to the checker
   task reg_write(input int addr, input int data, input int strb = 15);
     bit slverr;
@@ -283,6 +350,7 @@ class bench_base;
     bit refill = 0;
     slot_model old_state;
     slot_model new_state;
+    adapt_event write_event;
 
     if (s >= 0) begin
       old_state = slot_from_registers(s);
@@ -290,13 +358,18 @@ class bench_base;
       was_unknown = eq_check.unknown[s];
     end
     if (regs.write(addr, data, strb)) fail($sformatf("bench writes 0x%04x, which the map refuses", addr));
-    if (s >= 0) begin
+    if (eq_check.exact_adapt) begin
+      write_event = exact_write_event(addr, data, strb);
+      if (s >= 0 && addr == REG_SLOT_CFG + 16 * s && (regs.value[addr] & 7) != (old_state.in_use | old_state.adapt_en << 1 | old_state.track_en << 2))
+        fail("bench changes a slot's mode during exact adaptation");
+      if (write_event != null) eq_check.open_event(write_event, cycle);
+    end else if (s >= 0) begin
       new_state = slot_from_registers(s);
       if (was_in_use && !new_state.in_use) begin
         clear_table_registers(s);
         new_state = slot_from_registers(s);
       end
-      refill = (addr == REG_SLOT_DELAY + 16 * s && new_state.delay != old_state.delay) || (!was_in_use && new_state.in_use);
+      refill = (regs.is_slot_delay(addr) && regs.reaches_field(addr, strb)) || (!was_in_use && new_state.in_use);
       visible = was_in_use || new_state.in_use;
       if (visible) eq_check.begin_change(s, new_state, refill);
       else eq_check.now[s] = new_state;
@@ -306,9 +379,11 @@ class bench_base;
     apb_transfer(1, addr, data, strb, rdata, slverr, access_cycles, aborted);
     if (slverr) fail($sformatf("write of 0x%04x ended with slverr", addr));
 
+    if (write_event != null) eq_check.close_event(cycle);
+    if (addr == REG_CTRL && (strb & 1) != 0 && data[CTRL_SCAN_START]) regs.locator_busy = 1;
     if (s >= 0 && visible) eq_check.end_change(s, cycle, refill);
     update_steps();
-    if (s >= 0) begin
+    if (s >= 0 && !eq_check.exact_adapt) begin
       if (was_unknown && !new_state.in_use) begin
         wait_cycles(CHANGE_MARGIN + 2);
         eq_check.set_known(s, slot_from_registers(s));
@@ -341,14 +416,27 @@ class bench_base;
     if (valid_state != ST_ALIGNED) fail("lanes did not align");
   endtask
 
+  // Number of the last core_clk edge at or before now, and whether now is
+  // within 2 ps of an edge
+  function int last_edge(output bit close_to_edge);
+    int edge_number = int'($floor(($realtime - origin) / period + 1.0e-9));
+    real since = $realtime - (origin + edge_number * period);
+    close_to_edge = since < 0.002 || period - since < 0.002;
+    return edge_number;
+  endfunction
+
   // Core reset: the bench keeps strobes away from the release so that
   // the second strobe after it is well defined
   function void core_reset_assert(int planned_cycles);
+    bit close_to_edge;
+    int edge_number = last_edge(close_to_edge);
     core_rst_n = 0;
     core_fall_time = $realtime;
     in_core_reset = 1;
-    drop_from = cycle + 2;
-    valid_state = ST_DROP;
+    drop_pending = 1;
+    aligned_at_fall = (valid_state == ST_ALIGNED);
+    drop_first = edge_number + 3 - (close_to_edge ? 1 : 0);
+    drop_by = edge_number + 4;
     counting = 0;
     exact_slots = 0;
     eq_check.reset();
@@ -360,9 +448,13 @@ class bench_base;
 
   function void core_reset_release();
     bit early = stim.next_strobe < cycle + 9;
+    bit close_to_edge;
+    int edge_number = last_edge(close_to_edge);
     core_rst_n = 1;
     in_core_reset = 0;
-    release_edge = cycle + 1;
+    release_edge = edge_number + 1;
+    eq_check.release_edge = release_edge;
+    eq_check.release_near_edge = close_to_edge;
     valid_state = ST_WAIT;
     strobes_seen = 0;
     rise_expected = NEVER;
@@ -385,6 +477,7 @@ class bench_base;
 
   task apb_reset_for(real length_ns);
     apb_rst_n = 0;
+    apb_reset_cycle = apb_cycle;
     #(length_ns);
     apb_rst_n = 1;
   endtask
@@ -397,6 +490,7 @@ class bench_base;
       reg_read(REG_STATUS, status);
     end while ((status & 3) != 0 && cycle < start + limit_cycles);
     if ((status & 3) != 0) fail($sformatf("scan or search still busy after %0d cycles", limit_cycles));
+    else regs.locator_busy = 0;
   endtask
 
   function real random_lane_offset();
@@ -438,7 +532,12 @@ class bench_base;
     apb_rst_n = 0;
     in_core_reset = 1;
     valid_state = ST_DROP;
-    drop_from = 6;
+    drop_pending = 1;
+    aligned_at_fall = 0;
+    drop_first = 4;
+    drop_by = 4;
+    apb_cycle = 0;
+    apb_reset_cycle = 0;
     apb_sel = 0;
     apb_enable = 0;
     apb_write = 0;

@@ -122,6 +122,7 @@ module belukha_tb;
       bench.apb_ready = apb_ready;
       bench.apb_slverr = apb_slverr;
       bench.apb_rdata = apb_rdata;
+      bench.apb_side(m, apb_sel);
     end
   endtask
 

@@ -112,15 +112,24 @@ class bench_tests extends bench_base;
     return $sqrt(power / (20.0 * SAMPLES));
   endfunction
 
-  // Residual echo bound for slots adapting at step mu: the LMS excess power
-  // mu*M/(2 - mu*M) of the background, with M = 3 entries per slot in use
-  // for each sample, doubled for the four-cycle loop delay and the two
-  // samples updated together, plus the truncation of four estimates (1/3)
-  // and the rounding of the input (1/6), and 1 LSB
-  function real residual_bound(real background, real mu, int slots);
-    real load = mu * 3.0 * slots;
-    real misadjustment = load / (2.0 - load);
-    return $sqrt(2.0 * misadjustment * background * background + 4.0 / 12.0 + 1.0 / 6.0) + 1.0;
+  // Loop gain g of the adaptation with random symbols, and the largest that
+  // any symbols can give
+  function real loop_gain_random(int step, int slots);
+    return slots * 2.0 * 3.0 * (real'(step) / 4096.0) / 4.0;
+  endfunction
+
+  function real loop_gain_worst(int step, int slots);
+    return slots * 3.0 * (real'(step) / 4096.0);
+  endfunction
+
+  // Residual echo bound at loop gain g: LMS excess power g/(1-g) of the
+  // background, raised by (1+g)(2-g)/((1-g)(2+g)) for the one-update loop
+  // delay, plus the truncation of four estimates (1/3), the rounding of the
+  // input (1/6) and 1 LSB
+  function real residual_bound(real background, real gain);
+    real misadjustment = gain / (1.0 - gain);
+    real delay_factor = (1.0 + gain) * (2.0 - gain) / ((1.0 - gain) * (2.0 + gain));
+    return $sqrt(delay_factor * misadjustment * background * background + 4.0 / 12.0 + 1.0 / 6.0) + 1.0;
   endfunction
 
   // Profile access
@@ -139,10 +148,34 @@ class bench_tests extends bench_base;
       if (profile[b] != 0) fail($sformatf("profile bin %0d reads %0d, expected 0", b, profile[b]));
   endtask
 
+  // A SEARCH_CFG write and a scan start while the search runs are ignored.
+  // A probe counts only when STATUS still shows the search after both.
+  int search_probes = 0;
+
+  task probe_search();
+    int  status;
+    int  rdata;
+    bit  slverr;
+    bit  aborted;
+    int  access_cycles;
+    int  start = cycle;
+    do reg_read(REG_STATUS, status); while (!status[1] && status[0] && cycle < start + 20000);
+    if (!status[1]) return;
+    apb_transfer(1, REG_SEARCH_CFG, regs.value[REG_SEARCH_CFG] ^ 'h00070003, 15, rdata, slverr, access_cycles, aborted);
+    if (slverr) fail("SEARCH_CFG write during a search ended with slverr");
+    apb_transfer(1, REG_CTRL, (1 << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START), 15, rdata, slverr, access_cycles, aborted);
+    if (slverr) fail("scan start during a search ended with slverr");
+    reg_read(REG_STATUS, status);
+    if (!status[1]) return;
+    if (status[0]) fail("a scan start during the search started a scan");
+    search_probes++;
+    reg_check(REG_SEARCH_CFG);
+  endtask
+
   // Scan of windows first..last over 2^k cycles; with search on, the loads
   // are compared with the model's choice on the profile read back
   task scan(int first, int last, int k, bit search, int threshold, int separation,
-            output bit loaded [SLOTS]);
+            output bit loaded [SLOTS], input bit probe = 0);
     bit in_use [SLOTS];
     int delay [SLOTS];
     int load_delay [SLOTS];
@@ -164,6 +197,7 @@ class bench_tests extends bench_base;
     reg_write(REG_SCAN_RANGE, (last << 16) | first);
     reg_write(REG_SEARCH_CFG, (threshold << 16) | separation);
     reg_write(REG_CTRL, (search << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START));
+    if (probe) probe_search();
     scan_lags(lags, first, last, first_lag, last_lag);
     limit = ((last_lag - first_lag + 1) / lags) * ((1 << k) + 64) + 2000;
     wait_idle(limit);
@@ -224,9 +258,10 @@ class bench_tests extends bench_base;
         if (loaded[s] && regs.value[REG_SLOT_DELAY + 16 * s] == delays[e]) found++;
     if (found != SLOTS) fail($sformatf("search placed %0d of the four echoes", found));
 
-    // Sustained stretch: adaptation, tracking, a full scan and APB traffic
+    // Sustained stretch: adaptation, tracking, a full scan and APB traffic.
+    // The scan holds SEARCH_CFG, so its writes change nothing.
     wait_cycles(1500);
-    bound = residual_bound(background_rms(), 0.01, 4);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[2], 4));
     reg_write(REG_SCAN_CFG, 6);
     reg_write(REG_SCAN_RANGE, (windows - 1) << 16);
     reg_write(REG_CTRL, (1 << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START));
@@ -244,6 +279,9 @@ class bench_tests extends bench_base;
     end
     eq_check.stop_statistics();
     counting = 0;
+    reg_read(REG_STATUS, data);
+    if (!data[STATUS_SCAN_BUSY]) fail("full scan ended before the SEARCH_CFG writes were checked");
+    reg_check(REG_SEARCH_CFG);
     rms = eq_check.error_rms();
     peak = eq_check.error_peak;
     $display("workload: residual echo %0.2f rms (bound %0.2f), peak %0d over %0d cycles", rms, bound, peak, counted_cycles);
@@ -402,37 +440,62 @@ class bench_tests extends bench_base;
     int  old_value;
     int  new_value;
 
-    // Core reset alone in mid-traffic, then an access in its first APB cycle
-    traffic_setup(delays);
-    wait_cycles(400 + $urandom_range(20, 0));
-    core_reset_before_apb_edge();
-    apb_transfer(0, REG_SLOT_DELAY, 0, 0, rdata, slverr, access_cycles, aborted);
-    if (slverr && access_cycles != 1) fail("slverr after a core reset came later than the first access cycle");
-    if (!slverr && rdata != DELAY_MIN) fail($sformatf("SLOT_DELAY0 reads %0d right after a core reset", rdata));
-    wait_bridge();
-    check_reset_values();
-    wait_aligned();
+    // Core reset alone in mid-traffic. An access whose setup phase is
+    // sampled at the first or second apb_clk edge after the release still
+    // ends at once with slverr; one at the third edge reaches the core.
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      traffic_setup(delays);
+      wait_cycles(400 + $urandom_range(20, 0));
+      core_reset_before_apb_edge();
+      repeat (edge_index - 1) wait_apb_fall();
+      apb_transfer(edge_index == 1, REG_SLOT_DELAY, 77, 15, rdata, slverr, access_cycles, aborted);
+      if (edge_index < 3 && (!slverr || access_cycles != 1))
+        fail($sformatf("access with its setup phase at apb_clk edge %0d after a core reset: slverr %0d after %0d access cycles",
+                       edge_index, slverr, access_cycles));
+      if (edge_index == 3 && (slverr || rdata != DELAY_MIN))
+        fail($sformatf("read with its setup phase at apb_clk edge 3 after a core reset: slverr %0d, SLOT_DELAY0 %0d",
+                       slverr, rdata));
+      wait_bridge();
+      check_reset_values();
+      wait_aligned();
+    end
     do reg_read(REG_STATUS, status); while (status[STATUS_PROF_CLEAR]);
     expect_zero_bins(0, 2 * lags - 1);
 
-    // APB reset alone during a write, then a write in its first cycle
+    // APB reset alone during a write. A write whose setup phase falls in
+    // the first two cycles after the release completes at once, without
+    // slverr, and does nothing; one in the third cycle is carried out.
+    // STEP1 is used by no slot here.
     traffic_setup(delays);
     wait_cycles(200);
-    old_value = regs.value[REG_SEARCH_CFG];
-    new_value = 'h00330011;
+    old_value = regs.value[REG_STEP + 4];
+    new_value = 'h1111;
     fork
-      apb_transfer(1, REG_SEARCH_CFG, new_value, 15, rdata, slverr, access_cycles, aborted);
+      apb_transfer(1, REG_STEP + 4, new_value, 15, rdata, slverr, access_cycles, aborted);
       begin
         repeat (2) wait_apb_fall();
         apb_reset_pulse(APB_RESET_MIN);
-        apb_transfer(1, REG_SEARCH_CFG, 'h00440022, 15, rdata, slverr, access_cycles, aborted);
-        if (slverr) fail("write in the first cycle after an APB reset ended with slverr");
+        apb_transfer(1, REG_STEP + 4, 'h2222, 15, rdata, slverr, access_cycles, aborted);
+        if (slverr || aborted || access_cycles != 1)
+          fail($sformatf("write in the first cycle after an APB reset: slverr %0d after %0d access cycles", slverr, access_cycles));
       end
     join
-    reg_read(REG_SEARCH_CFG, data);
-    if (!(data inside {old_value, new_value, 'h00440022}))
-      fail($sformatf("SEARCH_CFG 0x%08x after an APB reset", data));
-    regs.value[REG_SEARCH_CFG] = data;
+    reg_read(REG_STEP + 4, data);
+    if (!(data inside {old_value, new_value}))
+      fail($sformatf("STEP1 0x%04x after an APB reset, expected 0x%04x or 0x%04x", data, old_value, new_value));
+    regs.value[REG_STEP + 4] = data;
+    for (int edge_index = 2; edge_index <= 3; edge_index++) begin
+      wait_cycles(100);
+      wait_until(next_apb_negedge());
+      apb_reset_pulse(APB_RESET_MIN);
+      repeat (edge_index - 1) wait_apb_fall();
+      apb_transfer(1, REG_STEP + 4, 'h0300 + edge_index, 15, rdata, slverr, access_cycles, aborted);
+      if (slverr || aborted) fail($sformatf("write in cycle %0d after an APB reset ended with slverr", edge_index));
+      if (edge_index == 2 && access_cycles != 1)
+        fail($sformatf("write in the second cycle after an APB reset took %0d access cycles", access_cycles));
+      if (edge_index == 3) regs.value[REG_STEP + 4] = 'h0300 + edge_index;
+      reg_check(REG_STEP + 4);
+    end
     for (int s = 0; s < 2; s++) begin
       reg_check(REG_SLOT_CFG + 16 * s);
       reg_check(REG_SLOT_DELAY + 16 * s);
@@ -455,17 +518,18 @@ class bench_tests extends bench_base;
       wait_cycles(200);
     end
 
-    // Core reset started in each core cycle of one APB write
+    // Core reset started in each core cycle of one APB write. A write whose
+    // setup phase comes after the pin falls must end with slverr.
     wait_cycles(100);
     start = next_apb_negedge();
-    apb_transfer(1, REG_SEARCH_CFG, 'h00550033, 15, rdata, slverr, access_cycles, aborted);
+    apb_transfer(1, REG_STEP + 4, 'h0555, 15, rdata, slverr, access_cycles, aborted);
     length_ns = $realtime - start + 2.0 * apb_period;
     for (real offset = 0.0; offset < length_ns; offset += period) begin
       wait_cycles(20);
       start = next_apb_negedge();
       fork
         begin
-          apb_transfer(1, REG_SEARCH_CFG, 'h00660044, 15, rdata, slverr, access_cycles, aborted);
+          apb_transfer(1, REG_STEP + 4, 'h0666, 15, rdata, slverr, access_cycles, aborted);
           if (aborted) fail("write around a core reset was not answered");
         end
         begin
@@ -473,29 +537,32 @@ class bench_tests extends bench_base;
           core_reset_pulse(CORE_RESET_MIN);
         end
       join
+      if (offset < 0.5 * apb_period - 0.01 && !slverr)
+        fail($sformatf("write whose setup phase came %0.3f ns after core_rst_n fell ended without slverr",
+                       0.5 * apb_period - offset));
       wait_bridge();
-      reg_expect(REG_SEARCH_CFG, 8);
+      reg_expect(REG_STEP + 4, STEP_RESET[1]);
     end
     wait_aligned();
 
     // APB reset started in each APB cycle of one write
     for (int offset = 0; offset < 8; offset++) begin
       traffic_setup(delays);
-      old_value = regs.value[REG_SEARCH_CFG];
-      new_value = 'h00100000 * (offset + 1) + offset;
+      old_value = regs.value[REG_STEP + 4];
+      new_value = 'h0100 * (offset + 1) + offset;
       start = next_apb_negedge();
       fork
-        apb_transfer(1, REG_SEARCH_CFG, new_value, 15, rdata, slverr, access_cycles, aborted);
+        apb_transfer(1, REG_STEP + 4, new_value, 15, rdata, slverr, access_cycles, aborted);
         begin
           wait_until(start + offset * apb_period + 0.25 * apb_period);
           apb_reset_pulse(APB_RESET_MIN);
         end
       join
       wait_until(next_apb_negedge() + 0.5 * apb_period);
-      reg_read(REG_SEARCH_CFG, data);
+      reg_read(REG_STEP + 4, data);
       if (!(data inside {old_value, new_value}))
-        fail($sformatf("SEARCH_CFG 0x%08x after an APB reset in cycle %0d of a write", data, offset));
-      regs.value[REG_SEARCH_CFG] = data;
+        fail($sformatf("STEP1 0x%04x after an APB reset in cycle %0d of a write", data, offset));
+      regs.value[REG_STEP + 4] = data;
       reg_check(REG_SLOT_DELAY);
       reg_check(REG_SCAN_CFG);
     end
@@ -561,6 +628,27 @@ class bench_tests extends bench_base;
     reg_write(table_addr(1, 0, 0), 98765);
     reg_write(REG_SLOT_DELAY + 32, delays[2] + 5);
     wait_cycles(400);
+    reg_write(REG_SLOT_DELAY, DELAY_MIN + 3);
+    reg_write(REG_SLOT_DELAY + 16, delays[1] + 9);
+    reg_write(REG_SLOT_DELAY + 48, DELAY_MAX - 2);
+    wait_cycles(400);
+    reg_write(REG_SLOT_DELAY, DELAY_MIN);
+    reg_write(REG_SLOT_DELAY + 48, DELAY_MAX);
+    wait_cycles(100);
+
+    // Strobes that miss the delay or the entry change nothing, partial
+    // strobes merge, and a delay write of the same value refills
+    reg_write(REG_SLOT_DELAY + 16, 'h12340000 | delays[3], 'b1100);
+    reg_write(table_addr(1, 1, 1), 'h7F000000, 'b1000);
+    reg_write(table_addr(1, 1, 2), 'h00005A00, 'b0010);
+    reg_write(table_addr(1, 2, 0), 'h00130000, 'b0100);
+    reg_write(REG_SLOT_DELAY + 32, 'h00001E00, 'b0010);
+    wait_cycles(200);
+    reg_write(REG_SLOT_DELAY + 16, regs.value[REG_SLOT_DELAY + 16]);
+    wait_cycles(200);
+    check_tables(1, slot_from_registers(1));
+    reg_check(REG_SLOT_DELAY + 16);
+    reg_check(REG_SLOT_DELAY + 32);
 
     // Saturation both ways
     for (int v = 0; v < LEVELS; v++) begin
@@ -608,10 +696,30 @@ class bench_tests extends bench_base;
     symbols_on();
   endtask
 
+  // Symbols off, then all 48 entries read back must be those of one
+  // surviving guess
   task adapt_finish();
+    int entries [SLOTS][TAPS][LEVELS];
+    int chosen;
     symbols_off(6000);
-    eq_check.stop_exact_adaptation();
-    for (int s = 0; s < SLOTS; s++) check_tables(s, eq_check.now[s]);
+    for (int s = 0; s < SLOTS; s++)
+      for (int t = 0; t < TAPS; t++)
+        for (int v = 0; v < LEVELS; v++) reg_read(table_addr(s, t, v), entries[s][t][v]);
+    chosen = eq_check.matching_hypothesis(entries);
+    if (chosen < 0 && eq_check.hypotheses.size() > 0) begin
+      for (int s = 0; s < SLOTS; s++)
+        for (int t = 0; t < TAPS; t++)
+          for (int v = 0; v < LEVELS; v++)
+            if (entries[s][t][v] != eq_check.hypotheses[0].newer[s].entry[t][v])
+              fail($sformatf("slot %0d tap %0d level %0d reads %0d, expected %0d (%0d guesses left)", s, t, v,
+                             entries[s][t][v], eq_check.hypotheses[0].newer[s].entry[t][v], eq_check.hypotheses.size()));
+    end
+    $display("adaptation: %0d guesses left at the end, tables read back match guess %0d", eq_check.hypotheses.size(), chosen);
+    if (chosen < 0) chosen = 0;
+    eq_check.stop_exact_adaptation(chosen);
+    for (int s = 0; s < SLOTS; s++)
+      for (int t = 0; t < TAPS; t++)
+        for (int v = 0; v < LEVELS; v++) regs.value[table_addr(s, t, v)] = entries[s][t][v];
   endtask
 
   task test_adapt();
@@ -622,13 +730,32 @@ class bench_tests extends bench_base;
 
     adapt_setup(delays);
     wait_cycles(2000);
-    bound = residual_bound(background_rms(), 0.05, 4);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[3], 4));
     measure(3000, rms, peak);
     $display("adapt: residual echo %0.2f rms (bound %0.2f), peak %0d, background %0.2f rms",
              rms, bound, peak, background_rms());
     if (rms > bound) fail($sformatf("residual echo %0.2f rms above the bound %0.2f", rms, bound));
-    if (eq_check.hypotheses.size() != 1)
-      fail($sformatf("%0d adaptation phases left", eq_check.hypotheses.size()));
+    if (eq_check.phases_left() != 1)
+      fail($sformatf("%0d adaptation phases left", eq_check.phases_left()));
+
+    // Step and table writes while the slots adapt; each lands in some cycle
+    // of its transfer, which the checker finds from the output
+    reg_write(REG_STEP + 12, STEP_RESET[2]);
+    wait_cycles(300);
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(1, 1, 0, 1));
+    wait_cycles(300);
+    reg_write(table_addr(2, 1, 2), 150000);
+    wait_cycles(300);
+    reg_write(table_addr(0, 1, 1), 'h00001200, 'b0010);
+    wait_cycles(300);
+    reg_write(REG_STEP + 12, STEP_RESET[3]);
+    wait_cycles(300);
+
+    // A delay write refills the slot and drops the next four updates
+    reg_write(REG_SLOT_DELAY + 32, delays[2] + 1);
+    wait_cycles(300);
+    reg_write(REG_SLOT_DELAY + 32, delays[2]);
+    wait_cycles(300);
     adapt_finish();
   endtask
 
@@ -639,19 +766,23 @@ class bench_tests extends bench_base;
     int  delays [SLOTS];
     real rms;
     real bound;
+    real pattern_bound;
     int  peak;
     int  code;
 
     adapt_setup(delays);
     wait_cycles(1500);
-    bound = residual_bound(background_rms(), 0.05, 4);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[3], 4));
+    pattern_bound = residual_bound(background_rms(), loop_gain_worst(STEP_RESET[3], 4));
 
     stim.hold_code = $urandom_range(3, 0);
     stim.tx_mode = TX_HOLD;
     measure(600, rms, peak);
-    $display("patterns: level %0d held, residual %0.2f rms, echo %0.2f rms, peak %0d",
-             stim.hold_code, rms, eq_check.echo_rms(), peak);
-    if (rms > eq_check.echo_rms() + bound) fail($sformatf("adaptation diverges with level %0d held", stim.hold_code));
+    $display("patterns: level %0d held, residual %0.2f rms (bound %0.2f), echo %0.2f rms, peak %0d",
+             stim.hold_code, rms, pattern_bound, eq_check.echo_rms(), peak);
+    if (rms > pattern_bound || rms > eq_check.echo_rms() + bound)
+      fail($sformatf("residual %0.2f rms with level %0d held, above the bound %0.2f or the echo alone %0.2f rms plus %0.2f",
+                     rms, stim.hold_code, pattern_bound, eq_check.echo_rms(), bound));
 
     for (int p = 2; p <= 8; p++) begin
       stim.tx_mode = TX_RANDOM;
@@ -662,11 +793,11 @@ class bench_tests extends bench_base;
       stim.tx_mode = TX_PATTERN;
       wait_cycles(300);
       measure(500, rms, peak);
-      $display("patterns: period %0d (codes %p), residual %0.2f rms, echo %0.2f rms, peak %0d",
-               p, stim.pattern, rms, eq_check.echo_rms(), peak);
-      if (rms > eq_check.echo_rms() + bound)
-        fail($sformatf("adaptation diverges on the pattern %p of period %0d: residual %0.2f rms, echo alone %0.2f rms",
-                       stim.pattern, p, rms, eq_check.echo_rms()));
+      $display("patterns: period %0d (codes %p), residual %0.2f rms (bound %0.2f), echo %0.2f rms, peak %0d",
+               p, stim.pattern, rms, pattern_bound, eq_check.echo_rms(), peak);
+      if (rms > pattern_bound || rms > eq_check.echo_rms() + bound)
+        fail($sformatf("residual %0.2f rms on the pattern %p of period %0d, above the bound %0.2f or the echo alone %0.2f rms plus %0.2f",
+                       rms, stim.pattern, p, pattern_bound, eq_check.echo_rms(), bound));
     end
 
     stim.tx_mode = TX_RANDOM;
@@ -685,11 +816,14 @@ class bench_tests extends bench_base;
   //----------------------------------------------------------------------------
   // Delay tracking
   //----------------------------------------------------------------------------
-  task wait_delay(int s, int expected, int limit, output bit reached);
+  task wait_delay(int s, int expected, int limit, output bit reached, input int latest = NEVER);
     int data;
     int start = cycle;
+    int read_start;
+    bit late_reported = 0;
     reached = 0;
     while (cycle < start + limit) begin
+      read_start = cycle;
       reg_read(REG_SLOT_DELAY + 16 * s, data);
       if (data == expected) begin
         reached = 1;
@@ -699,30 +833,236 @@ class bench_tests extends bench_base;
         fail($sformatf("slot %0d moved to %0d, expected %0d", s, data, expected));
         return;
       end
+      if (read_start > latest && !late_reported) begin
+        fail($sformatf("slot %0d still at delay %0d at cycle %0d; its first tracking window ends by cycle %0d",
+                       s, data, read_start, latest));
+        late_reported = 1;
+      end
     end
     fail($sformatf("slot %0d did not move to delay %0d within %0d cycles", s, expected, limit));
   endtask
 
-  // A move with adaptation off: the checker takes either table set until
-  // the new delay reads back
-  task tracked_move(int s, int direction, int moves);
-    slot_model moved = eq_check.now[s].copy();
-    bit reached;
-    void'(moved.move(direction));
-    eq_check.begin_change(s, moved, 1);
-    wait_delay(s, moved.delay, 6000, reached);
-    eq_check.end_change(s, cycle, 1);
-    if (!reached) return;
-    regs.value[REG_SLOT_DELAY + 16 * s] = moved.delay;
-    for (int t = 0; t < TAPS; t++)
-      for (int v = 0; v < LEVELS; v++)
-        regs.value[table_addr(s, t, v)] = moved.entry[t][v];
-    check_tables(s, moved);
-    reg_expect(REG_SLOT_STAT + 16 * s, moves << 8, 'hFF00);
+  // Moves of the slots in mask with adaptation off. The checker takes either
+  // table set of a slot until its new delay reads back, and a zero estimate
+  // only where gap is set. A move is announced before the write that can
+  // start it, and again after any write to that slot.
+  slot_model move_target [SLOTS];
+
+  function void announce_moves(int mask, int direction, bit gap = 0);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!mask[s]) continue;
+      move_target[s] = eq_check.now[s].copy();
+      void'(move_target[s].move(direction));
+      eq_check.begin_change(s, move_target[s], gap);
+    end
+  endfunction
+
+  // No announced move may read back before earliest, and a read that starts
+  // after latest must show it
+  task tracked_moves(int mask, int earliest [SLOTS], int latest [SLOTS], bit gap = 0);
+    slot_model moved [SLOTS];
+    bit waiting [SLOTS];
+    bit late_reported [SLOTS];
+    int left = 0;
+    int start = cycle;
+    int read_start;
+    int data;
+
+    for (int s = 0; s < SLOTS; s++) begin
+      waiting[s] = mask[s];
+      late_reported[s] = 0;
+      moved[s] = move_target[s];
+      if (waiting[s]) left++;
+    end
+
+    while (left > 0 && cycle < start + 8000) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!waiting[s]) continue;
+        read_start = cycle;
+        reg_read(REG_SLOT_DELAY + 16 * s, data);
+        if (data == regs.value[REG_SLOT_DELAY + 16 * s]) begin
+          if (read_start > latest[s] && !late_reported[s]) begin
+            fail($sformatf("slot %0d still at delay %0d at cycle %0d; its tracking window ends by cycle %0d",
+                           s, data, read_start, latest[s]));
+            late_reported[s] = 1;
+          end
+          continue;
+        end
+        waiting[s] = 0;
+        left--;
+        eq_check.end_change(s, cycle, gap);
+        if (data != moved[s].delay) begin
+          fail($sformatf("slot %0d moved to %0d, expected %0d", s, data, moved[s].delay));
+          continue;
+        end
+        if (cycle < earliest[s])
+          fail($sformatf("slot %0d moved to delay %0d by cycle %0d, before its tracking window can end at cycle %0d",
+                         s, moved[s].delay, cycle, earliest[s]));
+        regs.value[REG_SLOT_DELAY + 16 * s] = moved[s].delay;
+        for (int t = 0; t < TAPS; t++)
+          for (int v = 0; v < LEVELS; v++)
+            regs.value[table_addr(s, t, v)] = moved[s].entry[t][v];
+      end
+    end
+    for (int s = 0; s < SLOTS; s++)
+      if (waiting[s]) fail($sformatf("slot %0d did not move to delay %0d", s, moved[s].delay));
+  endtask
+
+  // Longest span of a window of count words at every second edge with
+  // random symbols: a word is skipped with probability 10/64, and 15 % and
+  // 64 cycles cover the spread and the move itself
+  function int window_span(int count);
+    return int'(2.0 * count / (1.0 - 10.0 / 64.0) * 1.15) + 64;
+  endfunction
+
+  // Echoes of gain 10 on one lag next to each slot, relative to its delay
+  task echoes_at(int delays [SLOTS], int offset);
+    stim.channel.clear_echoes();
+    for (int s = 0; s < SLOTS; s++) stim.channel.add_echo(delays[s] + offset - 1, 10.0, 0.0, 0.0);
+  endtask
+
+  // Four slots with fixed random tables at delays 2,500 apart
+  task tracking_slots(output int delays [SLOTS], input int cfg);
+    int entries [TAPS][LEVELS];
+    int base = $urandom_range(2000, 200);
+    for (int s = 0; s < SLOTS; s++) delays[s] = base + 2500 * s + $urandom_range(100, 0);
+    for (int s = 0; s < SLOTS; s++) begin
+      random_tables(entries, 12000);
+      load_tables(s, entries);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, cfg);
+    end
+  endtask
+
+  task test_track();
+    int delays [SLOTS];
+    int earliest [SLOTS];
+    int latest [SLOTS];
+    int data;
+    int window = 1 << (6 + 3);
+
+    channel_background(2.0, 1.0);
+    exact_slots = 1;
+
+    // Every slot with fixed tables follows energy at its late lag. A window
+    // counts 512 words of every second edge, so it spans at least 1,024
+    // cycles, and the first one must move. With four echoes of gain 10 the
+    // sums carry about 45,000 of energy against 2,900 rms of noise, and the
+    // threshold of 88 x 256 sits halfway.
+    tracking_slots(delays, slot_cfg(1, 0, 0, 0, 3, 88));
+    echoes_at(delays, 3);
+    wait_cycles(100);
+    for (int s = 0; s < SLOTS; s++) begin
+      earliest[s] = cycle + 2 * window;
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 88));
+      latest[s] = cycle + window_span(window);
+    end
+    announce_moves('hF, 1);
+    tracked_moves('hF, earliest, latest);
+    for (int s = 0; s < SLOTS; s++) begin
+      check_tables(s, slot_from_registers(s));
+      reg_expect(REG_SLOT_STAT + 16 * s, 1 << 8, 'hFF00);
+    end
+
+    // Energy at the early lag moves every slot back
+    echoes_at(delays, 0);
+    for (int s = 0; s < SLOTS; s++) begin
+      earliest[s] += 2 * window;
+      latest[s] = NEVER;
+    end
+    announce_moves('hF, -1);
+    tracked_moves('hF, earliest, latest);
+    for (int s = 0; s < SLOTS; s++) begin
+      check_tables(s, slot_from_registers(s));
+      reg_expect(REG_SLOT_STAT + 16 * s, 2 << 8, 'hFF00);
+    end
+
+    // A delay write restarts the sums: a second delay write 600 cycles after
+    // the first, with the energy on the late lag of each new delay
+    for (int step = 1; step <= 2; step++) begin
+      for (int s = 0; s < SLOTS; s++) delays[s] += 7;
+      echoes_at(delays, 3);
+      for (int s = 0; s < SLOTS; s++) begin
+        earliest[s] = cycle + 2 * window;
+        reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+        latest[s] = cycle + window_span(window);
+      end
+      if (step == 1) wait_cycles(600 - 4 * 45);
+    end
+    announce_moves('hF, 1);
+    tracked_moves('hF, earliest, latest);
+
+    // Lowering track_log2 below the count reached ends the window at once.
+    // Same-value delay writes restart every window, and the threshold drops
+    // to 24 x 256 for the shorter sums.
+    for (int s = 0; s < SLOTS; s++) delays[s] += 1;
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 24));
+    echoes_at(delays, 3);
+    wait_cycles(450);
+    for (int s = 0; s < SLOTS; s++) begin
+      earliest[s] = 0;
+      announce_moves(1 << s, 1);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 0, 24));
+      announce_moves(1 << s, 1);
+      latest[s] = cycle + 64;
+    end
+    tracked_moves('hF, earliest, latest);
+    for (int s = 0; s < SLOTS; s++) reg_expect(REG_SLOT_STAT + 16 * s, 4 << 8, 'hFF00);
+
+    // The threshold brackets the sums: with 232 x 256 (1.3 times the energy
+    // of a window) no slot moves over two windows either way, and with
+    // 120 x 256 (0.7 times) every slot moves at the next window's end
+    for (int s = 0; s < SLOTS; s++) delays[s] += 1;
+    for (int direction = -1; direction <= 1; direction += 2) begin
+      for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 232));
+      echoes_at(delays, direction < 0 ? -1 : 3);
+      wait_cycles(2 * window_span(window));
+      for (int s = 0; s < SLOTS; s++) reg_check(REG_SLOT_DELAY + 16 * s);
+      for (int s = 0; s < SLOTS; s++) begin
+        earliest[s] = 0;
+        announce_moves(1 << s, direction);
+        reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 120));
+        announce_moves(1 << s, direction);
+        latest[s] = cycle + window_span(window);
+      end
+      tracked_moves('hF, earliest, latest);
+      for (int s = 0; s < SLOTS; s++) delays[s] += direction;
+    end
+    for (int s = 0; s < SLOTS; s++) reg_expect(REG_SLOT_STAT + 16 * s, 6 << 8, 'hFF00);
+
+    // A delay write that meets a move takes the written delay and drops the
+    // move. One slot at a time gets energy at its late lag and windows of 64
+    // words (about 152 cycles), and is written back to its delay at swept
+    // times around the end of each window. It must read back unmoved, because
+    // no window ends within 128 cycles of a write.
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    for (int s = 0; s < SLOTS; s++) begin
+      delays[s] += 3;
+      stim.channel.clear_echoes();
+      stim.channel.add_echo(delays[s] + 2, 10.0, 0.0, 0.0);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0, 0, 12));
+      eq_check.set_unknown(s);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 0, 12));
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        earliest[s] = cycle;
+        reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+        reg_read(REG_SLOT_DELAY + 16 * s, data);
+        if (data != delays[s])
+          fail($sformatf("slot %0d reads delay %0d %0d cycles after %0d was written", s, data, cycle - earliest[s], delays[s]));
+        wait_cycles(45 + $urandom_range(40, 0));
+      end
+      reg_write(REG_SLOT_CFG + 16 * s, 0);
+    end
+    wait_cycles(100);
   endtask
 
   task test_drift();
     int  entries [TAPS][LEVELS];
+    int  delays [SLOTS];
+    int  earliest [SLOTS];
+    int  latest [SLOTS];
     int  delay;
     int  data;
     real rms;
@@ -733,23 +1073,30 @@ class bench_tests extends bench_base;
     channel_background(2.0, 1.0);
     exact_slots = 1;
 
-    // Slot 0 with fixed tables follows energy at its late lag, then at its early lag
-    delay = $urandom_range(11000, 200);
-    stim.channel.clear_echoes();
-    stim.channel.add_echo(delay + 3 - 1, 14.0, 0.0, 0.0);
-    random_tables(entries, 12000);
-    load_tables(0, entries);
-    reg_write(REG_SLOT_DELAY, delay);
-    reg_write(REG_SLOT_CFG, slot_cfg(1, 0, 0, 0, 2, 24));
+    // A long drift to shorter delays: every slot follows it move by move
+    // without a gap, and refills by itself at the 41st net move. Windows of
+    // 128 words carry about 11,000 of energy against 1,400 rms of noise.
+    tracking_slots(delays, slot_cfg(1, 0, 0, 0, 1, 24));
     wait_cycles(100);
-    reg_write(REG_SLOT_CFG, slot_cfg(1, 0, 1, 0, 2, 24));
-    tracked_move(0, 1, 1);
-    stim.channel.clear_echoes();
-    stim.channel.add_echo(delay - 1, 14.0, 0.0, 0.0);
-    tracked_move(0, -1, 2);
-    wait_cycles(600);
-    reg_check(REG_SLOT_DELAY);
-    reg_write(REG_SLOT_CFG, 0);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 1, 24));
+    for (int s = 0; s < SLOTS; s++) earliest[s] = 0;
+    for (int s = 0; s < SLOTS; s++) latest[s] = NEVER;
+    for (int move = 1; move <= 45; move++) begin
+      echoes_at(delays, -1);
+      announce_moves('hF, -1, move == 41);
+      tracked_moves('hF, earliest, latest, move == 41);
+      for (int s = 0; s < SLOTS; s++) delays[s]--;
+      if (move % 15 == 0) $display("drift: delays %p after %0d moves", delays, move);
+    end
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0, 1, 24));
+    wait_cycles(200);
+    for (int s = 0; s < SLOTS; s++) begin
+      check_tables(s, slot_from_registers(s));
+      reg_check(REG_SLOT_DELAY + 16 * s);
+      reg_expect(REG_SLOT_STAT + 16 * s, 45 << 8, 'hFF00);
+      reg_write(REG_SLOT_CFG + 16 * s, 0);
+    end
+    wait_cycles(100);
 
     // No move past either end of the delay range
     stim.channel.clear_echoes();
@@ -771,26 +1118,34 @@ class bench_tests extends bench_base;
     reg_write(REG_SLOT_CFG + 16, 0);
     reg_write(REG_SLOT_CFG + 32, 0);
 
-    // Slot 3 adapts and follows a one-symbol drift each way
-    exact_slots = 0;
+    // Slot 3 adapts and follows a one-symbol drift each way, followed
+    // exactly: the checker lets the slot move in any cycle and keeps the
+    // guesses that explain the output
     delay = $urandom_range(11000, 200);
     stim.channel.clear_echoes();
     stim.channel.add_echo(delay, 12.0, 0.5, 0.5);
+    symbols_off(delay + 40);
     reg_write(REG_SLOT_DELAY + 48, delay);
     reg_write(REG_SLOT_CFG + 48, slot_cfg(1, 1, 1, 3, 2, 24));
+    wait_cycles(REFILL_CYCLES + 2 * CHANGE_MARGIN);
+    eq_check.start_exact_adaptation();
+    symbols_on();
     wait_cycles(1500);
     reg_check(REG_SLOT_DELAY + 48);
-    bound = residual_bound(background_rms(), 0.05, 1);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[3], 1));
     for (int step = 0; step < 2; step++) begin
       stim.channel.echo_delay[0] = delay + 1 - step;
+      eq_check.watch_moves(3, step == 0 ? 1 : -1);
       wait_delay(3, delay + 1 - step, 6000, reached);
+      eq_check.confirm_moves(3, step + 1);
       regs.value[REG_SLOT_DELAY + 48] = delay + 1 - step;
       wait_cycles(1500);
       measure(1000, rms, peak);
       $display("drift: slot 3 at delay %0d, residual %0.2f rms (bound %0.2f)", delay + 1 - step, rms, bound);
       if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f after a drift", rms, bound));
     end
-    reg_expect(REG_SLOT_STAT + 48, 2 << 8, 'hFF00);
+    reg_expect(REG_SLOT_STAT + 48, (45 + 2) << 8, 'hFF00);
+    adapt_finish();
   endtask
 
   //----------------------------------------------------------------------------
@@ -805,6 +1160,7 @@ class bench_tests extends bench_base;
   endtask
 
   task test_range();
+    int  entries [TAPS][LEVELS];
     int  profile [] = new[LAG_COUNT];
     bit  loaded [SLOTS];
     int  first_lag;
@@ -837,7 +1193,7 @@ class bench_tests extends bench_base;
     scan(windows - 1, windows - 1, k, 1, search_threshold(k, 120), 8, loaded);
     if (!loaded[1] || regs.value[REG_SLOT_DELAY + 16] != DELAY_MAX) fail("echo at the highest delay not loaded into slot 1");
     wait_cycles(2000);
-    bound = residual_bound(background_rms(), 0.05, 2);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[3], 2));
     measure(1500, rms, peak);
     $display("range: residual echo %0.2f rms (bound %0.2f), peak %0d", rms, bound, peak);
     if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f", rms, bound));
@@ -846,6 +1202,25 @@ class bench_tests extends bench_base;
     scan(0, 0, k, 1, search_threshold(k, 120), 8, loaded);
     scan(windows - 1, windows - 1, k, 1, search_threshold(k, 120), 8, loaded);
     for (int s = 0; s < SLOTS; s++) if (loaded[s]) fail($sformatf("slot %0d loaded on a cancelled echo", s));
+
+    // Peaks on lags 1 and 12,287 load the clamped delays 1 and 12,284
+    reg_write(REG_SLOT_CFG, slot_cfg(0, 0, 0, 0));
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(0, 0, 0, 0));
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(0, 10.0, 0.3, 0.4);
+    stim.channel.add_echo(LAG_COUNT - 2, -10.0, 0.3, 0.4);
+    wait_cycles(100);
+    scan(0, 0, k, 1, search_threshold(k, 120), 8, loaded);
+    if (!loaded[0] || regs.value[REG_SLOT_DELAY] != DELAY_MIN) fail("peak on lag 1 not loaded into slot 0 at delay 1");
+    scan(windows - 1, windows - 1, k, 1, search_threshold(k, 120), 8, loaded);
+    if (!loaded[1] || regs.value[REG_SLOT_DELAY + 16] != DELAY_MAX) fail("peak on lag 12,287 not loaded into slot 1 at the highest delay");
+
+    // Tables written into the loaded slots give exact words at their delays
+    for (int s = 0; s < 2; s++) begin
+      random_tables(entries, 40000);
+      load_tables(s, entries);
+    end
+    wait_cycles(300);
   endtask
 
   //----------------------------------------------------------------------------
@@ -893,11 +1268,15 @@ class bench_tests extends bench_base;
     reg_write(REG_SLOT_CFG + 32, slot_cfg(0, 1, 0, 3));
     wait_cycles(LAG_COUNT / SAMPLES + 40);
 
-    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded, 1);
     if (!loaded[0] || !loaded[2] || !loaded[3] || loaded[1]) fail("search did not load slots 0, 2 and 3 alone");
+    if (search_probes == 0) fail("no SEARCH_CFG write landed while the search ran");
     if (regs.value[REG_SLOT_DELAY] != centre[0] - 1) fail("strongest echo not in slot 0");
     state = slot_from_registers(3);
     check_tables(3, state);
+    random_tables(entries, 20000);
+    load_tables(3, entries);
+    wait_cycles(200);
     reg_write(REG_SLOT_CFG + 48, slot_cfg(1, 1, 0, 3));
     wait_cycles(2000);
 
@@ -909,7 +1288,7 @@ class bench_tests extends bench_base;
     if (!loaded[1] || loaded[0] || loaded[2] || loaded[3]) fail("second search did not load slot 1 alone");
     if (regs.value[REG_SLOT_DELAY + 16] != centre[3] - 1) fail("weak echo not in slot 1");
     wait_cycles(2000);
-    bound = residual_bound(background_rms(), 0.05, 4);
+    bound = residual_bound(background_rms(), loop_gain_random(STEP_RESET[3], 4));
     measure(1000, rms, peak);
     $display("search: four echoes, residual %0.2f rms (bound %0.2f)", rms, bound);
     if (rms > bound) fail($sformatf("residual %0.2f rms above the bound %0.2f", rms, bound));
@@ -937,16 +1316,20 @@ class bench_tests extends bench_base;
     reg_read(REG_STATUS, status);
     if (((status >> 12) & 'hF) != 0) fail("search loaded a slot on a noise-only channel");
 
-    // Partial scan with an odd first window writes its windows alone
+    // Partial scan with an odd first window writes its windows alone. The
+    // input is periodic here, so every scanned bin is known exactly.
+    stim.set_periodic();
+    stim.tx_mode = TX_PERIODIC;
+    stim.rx_mode = RX_PERIODIC;
+    wait_cycles(100);
     scan_lags(lags, 7, 8, first_lag, last_lag);
     read_bins(first_lag - 16, last_lag + 16, earlier);
     scan(7, 8, 6, 0, 0, 8, loaded);
     read_bins(first_lag - 16, last_lag + 16, profile);
-    for (int b = first_lag - 16; b <= last_lag + 16; b++) begin
+    for (int b = first_lag - 16; b <= last_lag + 16; b++)
       if ((b < first_lag || b > last_lag) && profile[b] != earlier[b])
         fail($sformatf("unscanned bin %0d changed from %0d to %0d", b, earlier[b], profile[b]));
-      if (b >= first_lag && b <= last_lag && profile[b] == 0) fail($sformatf("scanned bin %0d reads 0", b));
-    end
+    check_periodic_bins(first_lag, last_lag, 6, profile);
   endtask
 
   //----------------------------------------------------------------------------
@@ -954,12 +1337,15 @@ class bench_tests extends bench_base;
   //----------------------------------------------------------------------------
   task test_registers();
     int unmapped [] = '{'h0018, 'h001C, 'h0030, 'h003C, 'h004C, 'h007C, 'h0080, 'h00FC, 'h0130,
-                        'h017C, 'h0200, 'h1000, 'h7FFC, REG_PROFILE + LAG_COUNT, 'hFFFC};
+                        'h017C, 'h0200, 'h1000, 'h7FFC, REG_PROFILE + LAG_COUNT, 'hFFFC,
+                        'h0001, 'h0006, 'h000F, 'h0022, 'h0045, 'h0107, 'h8002};
     int read_only [] = '{REG_ID, REG_STATUS, REG_SLOT_STAT, REG_SLOT_STAT + 48, REG_PROFILE, REG_PROFILE + 4 * 3071};
     int writable [$];
     int profile [] = new[LAG_COUNT];
     int first_lag;
     int last_lag;
+    int low_lag;
+    int high_lag;
     int addr;
     int data;
     int status;
@@ -1050,9 +1436,16 @@ class bench_tests extends bench_base;
         reg_write(REG_SCAN_CFG, 7);
         reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
         apb_transfer(1, REG_SCAN_CFG, 9, 15, rdata, slverr, access_cycles, aborted);
+        if (slverr) fail("SCAN_CFG write during a scan ended with slverr");
         apb_transfer(1, REG_SCAN_RANGE, 'h00200020, 15, rdata, slverr, access_cycles, aborted);
+        if (slverr) fail("SCAN_RANGE write during a scan ended with slverr");
+        apb_transfer(1, REG_SEARCH_CFG, 'h00440022, 15, rdata, slverr, access_cycles, aborted);
+        if (slverr) fail("SEARCH_CFG write during a scan ended with slverr");
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_SCAN_BUSY]) fail("scan ended before the writes during it were checked");
         reg_check(REG_SCAN_CFG);
         reg_check(REG_SCAN_RANGE);
+        reg_check(REG_SEARCH_CFG);
         reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
       end
       do begin
@@ -1072,16 +1465,35 @@ class bench_tests extends bench_base;
       for (int b = last_lag + 1; b <= last_lag + 16; b++) if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
     end
 
-    // Core reset: profile clear, then reset values again
+    // A last window below the first counts as the first: windows 12 and 13
+    // take the new bins, windows 10 and 11 keep theirs
+    reg_write(REG_SCAN_CFG, 8);
+    reg_write(REG_SCAN_RANGE, (2 << 16) | 13);
+    scan_lags(lags, 13, 2, low_lag, high_lag);
+    reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
+    wait_idle(8 * ((1 << 8) + 64) + 2000);
+    read_bins(first_lag - 16, last_lag + 16, profile);
+    check_periodic_bins(low_lag, high_lag, 8, profile);
+    check_periodic_bins(first_lag, low_lag - 1, 7, profile);
+    for (int b = high_lag + 1; b <= last_lag + 16; b++) if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
+
+    // Core reset: profile clear, then reset values again. A scan of windows
+    // 0 and 1 with the reset settings runs during the clear and must still
+    // leave its exact bins.
     wait_cycles(50);
     core_reset_pulse(CORE_RESET_MIN);
     wait_bridge();
+    reg_write(REG_CTRL, 1 << CTRL_SCAN_START);
     reg_read(REG_STATUS, status);
     if (!status[STATUS_PROF_CLEAR]) fail("STATUS.prof_clear low right after a core reset");
     reg_read(REG_PROFILE + first_lag, data);
     if (data != 0) fail($sformatf("profile reads 0x%08x after the clear", data));
     reg_read(REG_STATUS, status);
     if (status[STATUS_PROF_CLEAR]) fail("STATUS.prof_clear still high after a profile read waited for the clear");
+    wait_idle(2 * ((1 << 6) + 64) + 2000);
+    read_bins(0, 2 * lags + 15, profile);
+    check_periodic_bins(0, 2 * lags - 1, 6, profile);
+    for (int b = 2 * lags; b < 2 * lags + 16; b++) if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
     check_reset_values();
     wait_aligned();
   endtask
@@ -1096,6 +1508,7 @@ class bench_tests extends bench_base;
       "adapt":     return 60.0e3;
       "patterns":  return 120.0e3;
       "drift":     return 150.0e3;
+      "track":     return 150.0e3;
       "range":     return 100.0e3;
       "search":    return 150.0e3;
       "registers": return 150.0e3;
@@ -1121,6 +1534,7 @@ class bench_tests extends bench_base;
       "adapt":     test_adapt();
       "patterns":  test_patterns();
       "drift":     test_drift();
+      "track":     test_track();
       "range":     test_range();
       "search":    test_search();
       "registers": test_registers();
