@@ -6,6 +6,10 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2)
 # Layout stages and checks: $(call layout,SCRIPT)
 layout = laypnr -threads 8 -no_splash -exit $(1)
 
+# Clock tree options beyond OpenROAD's. Without a bound the tree builder spends skew on timing and
+# moves the registers at the ports away from the clock's mean arrival.
+tree_options = -max_skew 30
+
 # Synthesis message that a constraint names nothing or failed
 synthesis_unmatched = SDC-002
 
