@@ -8,6 +8,7 @@ include tools/tools.mk
 
 RTL ?= rtl/belukha_pkg.sv $(filter-out rtl/belukha_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 # Libraries at SS. LVT comes first and gives the flops, the clock buffers and most logic. SLVT
 # is there for the paths that need it.
@@ -20,7 +21,16 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export PLATFORM_DIR LIB_FILES LEF_FILES
+
+# Libraries at FF, for hold from the clock tree on. The macro has its typical view at both corners.
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(filter-out %/fakeram_256x128.lib,$(LIB_FILES))) \
+	$(LIB_DIR)/fakeram_256x128.lib
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES GDS_FILES
+
+# Open tools for the GDS merge and the picture of the layout
+stream = klayout -zz
+picture = QT_QPA_PLATFORM=offscreen openroad -gui -threads 8 -no_splash
 
 comma := ,
 space := $(subst x, ,x)
@@ -37,6 +47,9 @@ FLOORPLAN_KEY := $(call key,flow/floorplan.tcl $(FUNC_SDC),$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
+CTS_KEY := $(call key,flow/cts.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options))
+ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY))
+ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY))
 
 SYNTH_DIR := $(BUILD)/1_synth
 FLOORPLAN_DIR := $(BUILD)/2_floorplan
@@ -44,20 +57,44 @@ PDN_DIR := $(BUILD)/3_pdn
 SCAN_DIR := $(BUILD)/4_scan
 PLACE_DIR := $(BUILD)/5_place
 EQUIVALENCE_DIR := $(BUILD)/6_equivalence
+CTS_DIR := $(BUILD)/7_cts
+ROUTE_DIR := $(BUILD)/8_route
+ECO_DIR := $(BUILD)/9_eco
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
+FIGURES_DIR := $(BUILD)/figures
 
 SYNTH_DONE := $(SYNTH_DIR)/done.$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOORPLAN_DIR)/done.$(FLOORPLAN_KEY)
 PDN_DONE := $(PDN_DIR)/done.$(PDN_KEY)
 SCAN_DONE := $(SCAN_DIR)/done.$(SCAN_KEY)
 PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
+CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
+ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
+ECO_DONE := $(ECO_DIR)/done.$(ECO_KEY)
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-floorplan-bad equivalence clean
+# The final layout is the ECO's where the ECO has run on this routed database or is asked for in
+# the same call, else the route's.
+WITH_ECO := $(or $(wildcard $(ECO_DONE)),$(filter eco,$(MAKECMDGOALS)))
+FINAL_FROM := $(if $(WITH_ECO),$(ECO_DIR),$(ROUTE_DIR))
+FINAL_KEY := $(call key,flow/final.tcl flow/stream.py flow/picture.tcl,$(if $(WITH_ECO),$(ECO_KEY),$(ROUTE_KEY)))
+VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))
+FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
+VIEWS_DONE := $(VIEWS_DIR)/done.$(VIEWS_KEY)
+
+.PHONY: synth floorplan pdn scan place cts route eco final views figures ci-flow check-floorplan \
+	check-floorplan-bad equivalence clean
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 pdn: $(PDN_DONE)
 scan: $(SCAN_DONE)
 place: $(PLACE_DONE)
+cts: $(CTS_DONE)
+route: $(ROUTE_DONE)
+eco: $(ECO_DONE)
+final: $(FINAL_DONE)
+views: $(VIEWS_DONE)
 
 # A stage starts from an empty folder, logs there, and leaves its key only when it has passed,
 # including the check that every constraint matched something.
@@ -107,6 +144,80 @@ $(PLACE_DONE): | $(SCAN_DONE)
 		|| { tail -n 20 $(PLACE_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(PLACE_DIR),$@)
 
+$(CTS_DONE): | $(PLACE_DONE)
+	$(call stage_begin,$(CTS_DIR))
+	INPUT_DB=$(PLACE_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(CTS_DIR) FLOW_DIR=flow \
+		TREE_OPTIONS="$(tree_options)" \
+		$(call layout,flow/cts.tcl) > $(CTS_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(CTS_DIR)/log.txt; exit 1; }
+	$(call stage_end,$(CTS_DIR),$@)
+
+$(ROUTE_DONE): | $(CTS_DONE)
+	$(call stage_begin,$(ROUTE_DIR))
+	INPUT_DB=$(CTS_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ROUTE_DIR) FLOW_DIR=flow \
+		$(call layout,flow/route.tcl) > $(ROUTE_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(ROUTE_DIR)/log.txt; exit 1; }
+	$(call stage_end,$(ROUTE_DIR),$@)
+
+$(ECO_DONE): | $(ROUTE_DONE)
+	$(call stage_begin,$(ECO_DIR))
+	INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ECO_DIR) FLOW_DIR=flow \
+		$(call layout,flow/eco.tcl) > $(ECO_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/log.txt; exit 1; }
+	$(call stage_end,$(ECO_DIR),$@)
+
+# Final layout: database, DEF, netlist, parasitics at SS and FF, GDS and the picture
+$(FINAL_DONE): | $(if $(WITH_ECO),$(ECO_DONE),$(ROUTE_DONE))
+	$(call stage_begin,$(FINAL_DIR))
+	INPUT_DB=$(FINAL_FROM)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
+		$(call layout,flow/final.tcl) > $(FINAL_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/log.txt; exit 1; }
+	$(stream) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$(FINAL_DIR)/$(DESIGN).gds \
+		-r flow/stream.py > $(FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
+	DEF_FILE=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(FINAL_DIR)/layout.png $(picture) flow/picture.tcl \
+		> $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+	test $$(stat -c %s $(FINAL_DIR)/layout.png) -lt 300000
+	cp $(FINAL_DIR)/layout.png doc/layout.png
+	$(call stage_end,$(FINAL_DIR),$@)
+
+# Hand-off views. Each corner's timing model is written in a session of its own, from constraints
+# without the input drivers, which the model would otherwise count into every arc.
+$(VIEWS_DONE): | $(FINAL_DONE)
+	$(call stage_begin,$(VIEWS_DIR))
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	for corner in ss ff; do \
+		INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$$corner.spef \
+		SDC_FILE=$(VIEWS_DIR)/model.sdc STAGE_DIR=$(VIEWS_DIR) VIEW=timing_model CORNER=$$corner \
+		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log_$$corner.txt 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/log_$$corner.txt; exit 1; }; \
+	done
+	for mode in func shift; do \
+		INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ss.spef \
+		SDC_FILE=constraints/$$mode.sdc STAGE_DIR=$(VIEWS_DIR) VIEW=$$mode CORNER=ss \
+		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log_$$mode.txt 2>&1 \
+		|| { tail -n 20 $(VIEWS_DIR)/log_$$mode.txt; exit 1; }; \
+	done
+	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) VIEW=abstract \
+		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log.txt 2>&1 || { tail -n 20 $(VIEWS_DIR)/log.txt; exit 1; }
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/$(DESIGN)_ss.spef $(FINAL_DIR)/$(DESIGN)_ff.spef $(VIEWS_DIR)/
+	rm $(VIEWS_DIR)/model.sdc
+	$(call stage_end,$(VIEWS_DIR),$@)
+
+# Figures of the final layout at SS and FF, with extracted parasitics. Every figure is printed
+# before the check fails on a missed target.
+figures: $(FINAL_DONE)
+	rm -rf $(FIGURES_DIR) && mkdir -p $(FIGURES_DIR)
+	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ss CORNER_LIB_FILES="$(LIB_FILES)" \
+		SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ss.spef OUTPUT_DIR=$(FIGURES_DIR) \
+		$(call layout,scripts/clock_figures.tcl) > $(FIGURES_DIR)/log_ss.txt 2>&1 \
+		|| { tail -n 20 $(FIGURES_DIR)/log_ss.txt; exit 1; }
+	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ff CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
+		SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ff.spef OUTPUT_DIR=$(FIGURES_DIR) \
+		$(call layout,scripts/clock_figures.tcl) > $(FIGURES_DIR)/log_ff.txt 2>&1 \
+		|| { tail -n 20 $(FIGURES_DIR)/log_ff.txt; exit 1; }
+	tclsh scripts/figures.tcl $(FIGURES_DIR)
+
 # Checks
 check-floorplan: $(PLACE_DONE)
 	INPUT_DB=$(PLACE_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CHECK_REPORT=$(PLACE_DIR)/floorplan_check.txt \
@@ -143,4 +254,5 @@ equivalence: $(PLACE_DONE)
 	tail -n 5 $(EQUIVALENCE_DIR)/log.txt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) \
+		$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(FIGURES_DIR)

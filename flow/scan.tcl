@@ -253,10 +253,27 @@ if {$scan_step eq "stitch"} {
     # Each chain's pins move to the south edge below its own ends.
     set dbu [$block getDbUnitsPerMicron]
     set index 0
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_* [$bterm getName]]} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box yMin] == 0} {
+                    lappend taken [expr {[$box xMin] / double($dbu)}]
+                }
+            }
+        }
+    }
     foreach chain $chains {
         set ends [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" [lindex $chain end]]
         foreach {port inst} $ends {
             set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+            while {[llength [lmap other $taken {if {abs($other - $x) < 0.5} {set other} else continue}]]} {
+                set x [expr {$x + 0.5}]
+            }
+            lappend taken $x
             place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
         }
         incr index

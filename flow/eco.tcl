@@ -1,0 +1,76 @@
+# ECO on the routed database: repair on extracted wires, then incremental routing
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+read_timing
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+set stage_dir $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
+stage_report $stage_dir
+file rename -force $stage_dir/timing.txt $stage_dir/timing_routed.txt
+
+# Cells as routed
+remove_fillers
+set routed [dict create]
+foreach inst [$block getInsts] {
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set routed [$inst getName] $place
+}
+
+# Repair
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 2
+detailed_placement
+check_placement
+
+# Nets of new, moved or resized cells lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+route_report $stage_dir drc_violations $stage_dir/drc.rpt
+
+# Fillers
+# Each threshold voltage has its own implant, so rows beside SLVT cells take SLVT fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+route_report $stage_dir antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
+
+write_db $stage_dir/belukha_ec.odb
+write_def $stage_dir/belukha_ec.def
+
+extract_parasitics -ext_model_file $rules
+write_spef $stage_dir/belukha_ec.spef
+read_spef $stage_dir/belukha_ec.spef
+stage_report $stage_dir

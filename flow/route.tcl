@@ -1,0 +1,58 @@
+# Routing: global routes, repair on them, detailed routes, fillers
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+read_timing
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+set stage_dir $::env(STAGE_DIR)
+
+# Layers
+# Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 stay free for the top's grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global routes
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+route_report $stage_dir overflow_edges $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+stage_report $stage_dir
+file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+route_report $stage_dir overflow_edges_repaired $stage_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+stage_report $stage_dir
+file rename -force $stage_dir/timing.txt $stage_dir/timing_repaired.txt
+
+# Detailed routes
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+route_report $stage_dir drc_violations $stage_dir/drc.rpt
+
+# Fillers
+# Each threshold voltage has its own implant, so rows beside SLVT cells take SLVT fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Antennas
+route_report $stage_dir antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
+
+write_db $stage_dir/belukha_ec.odb
+write_def $stage_dir/belukha_ec.def
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage_dir/belukha_ec.spef
+read_spef $stage_dir/belukha_ec.spef
+stage_report $stage_dir

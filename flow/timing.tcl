@@ -1,0 +1,106 @@
+# Timing setup and reports shared by the stages from the clock tree on
+
+# Libraries at SS and FF and the func constraints, with the scan controls left free. The flow
+# keeps to one mode because timing takes several times as long with both loaded. Freed, scan_en
+# and scan_mode bring in the shift paths, and scan_in gets the hold budget that shift gives it.
+proc read_timing {} {
+    define_corners ss ff
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner ff $lib
+    }
+    read_constraints
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+    # Chains 0 to 3 shift on the lane clocks, chain 4 on apb_clk and the rest on core_clk.
+    set chain_clocks {rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk}
+    foreach port [get_ports {scan_in[*]}] {
+        regexp {\[(\d+)\]} [get_name $port] -> chain
+        set clock [lindex $chain_clocks $chain]
+        if {$clock eq ""} {
+            set clock core_clk
+        }
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Writes timing.txt (worst and total slack at each corner), cells.txt (cells, SLVT share and
+# utilization) and the worst paths into the stage folder.
+proc stage_report {stage_dir} {
+    set report [open $stage_dir/timing.txt w]
+    puts $report [format "%-6s %-6s %10s %12s %9s" corner check wns_ps tns_ps failing]
+    foreach corner {ss ff} {
+        foreach {check delay} {setup max hold min} {
+            set failing [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]
+            set tns 0.0
+            foreach path $failing {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            set wns inf
+            foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+                set wns [expr {min($wns, [get_property $path slack])}]
+            }
+            puts $report [format "%-6s %-6s %10.1f %12.1f %9d" $corner $check $wns $tns [llength $failing]]
+        }
+    }
+    close $report
+
+    foreach corner {ss ff} {
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {fanout cap slew} \
+            -digits 1 >> $stage_dir/paths_$corner.txt
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -fields {fanout cap slew} \
+            -digits 1 >> $stage_dir/paths_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.txt
+
+    # Cells, SLVT share and utilization. Fillers are left out, taps and macros count in the area.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match FILLER* $name]} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock] || [string match TAPCELL* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set report [open $stage_dir/cells.txt w]
+    puts $report [format "cells %d" $cells]
+    puts $report [format "slvt %d %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
+    puts $report [format "utilization %.1f%%" [expr {100.0 * $area / $core_area}]]
+    close $report
+}
+
+# Appends a routing figure to route.txt. A report file given as the value counts its violations:
+# gcell edges over capacity after global routing, or markers left by the detailed router.
+proc route_report {stage_dir name value} {
+    if {[file exists $value]} {
+        set file [open $value]
+        set value [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    set report [open $stage_dir/route.txt a]
+    puts $report [format "%-24s %d" $name $value]
+    close $report
+}
