@@ -256,3 +256,17 @@ equivalence: $(PLACE_DONE)
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) \
 		$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(FIGURES_DIR)
+
+# Our own checks: scan shift, four-state reset, and their seeded faults
+include scripts/checks.mk
+
+.PHONY: test signoff
+
+# The test command: what CI runs on every landing
+test:
+	scripts/ci_checks.sh
+
+# Sign-off: every result from a clean checkout to GDS, the sign-off command, then our own checks.
+# All of them run, and the target fails if any of them failed.
+signoff: views figures
+	scripts/signoff_checks.sh

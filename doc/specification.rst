@@ -103,7 +103,9 @@ Port                                  Dir   Clock      Meaning
 ===================================== ===== ========== ===========================================================
 
 Symbol codes 0, 1, 2 and 3 stand for the levels -3, -1, +1 and +3.
-``apb_prot`` is accepted and ignored.
+``apb_prot`` is accepted and ignored. ``scan_mode`` is not read inside the
+block: every reset synchronizer stage is a scan flop, so a test pattern sets
+each domain's reset like any other register, and no reset bypass is needed.
 
 Lanes and latency
 -----------------

@@ -9,7 +9,6 @@ module apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
   input  logic        core_rst_n,
-  input  logic        scan_mode,
   input  logic [15:0] apb_addr,
   input  logic        apb_sel,
   input  logic        apb_enable,
@@ -40,14 +39,12 @@ module apb_bridge (
   reset_sync u_apb_rst (
     .clk         (apb_clk),
     .rst_async_n (apb_rst_n),
-    .scan_mode   (scan_mode),
     .rst_n       (rst_n)
   );
 
   reset_sync u_core_rst (
     .clk         (apb_clk),
     .rst_async_n (core_rst_n),
-    .scan_mode   (scan_mode),
     .rst_n       (core_running)
   );
 

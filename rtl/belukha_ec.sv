@@ -59,7 +59,6 @@ module belukha_ec
   reset_sync u_core_rst (
     .clk         (core_clk),
     .rst_async_n (core_rst_n),
-    .scan_mode   (scan_mode),
     .rst_n       (core_rst_sync_n)
   );
 
@@ -85,7 +84,6 @@ module belukha_ec
       .rxl_data      (lane_pin_data[n]),
       .rxl_marker    (lane_pin_marker[n]),
       .core_rst_n    (core_rst_n),
-      .scan_mode     (scan_mode),
       .scan_en       (scan_en),
       .core_clk      (core_clk),
       .core_rst_sync_n (core_rst_sync_n),
@@ -174,7 +172,6 @@ module belukha_ec
     .apb_clk       (apb_clk),
     .apb_rst_n     (apb_rst_n),
     .core_rst_n    (core_rst_n),
-    .scan_mode     (scan_mode),
     .apb_addr      (apb_addr),
     .apb_sel       (apb_sel),
     .apb_enable    (apb_enable),

@@ -45,6 +45,6 @@ package belukha_pkg;
   localparam logic [15:0] ADDR_PROFILE     = 16'h8000;
 
   // Step table after reset: 2mu = 0.0005, 0.001, 0.01, 0.05 with 12 fraction bits
-  localparam logic [STEP_W-1:0] STEP_RESET [LEVELS] = '{14'd2, 14'd4, 14'd41, 14'd205};
+  localparam logic [LEVELS*STEP_W-1:0] STEP_RESET = {14'd205, 14'd41, 14'd4, 14'd2};
 
 endpackage

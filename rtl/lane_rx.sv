@@ -9,7 +9,6 @@ module lane_rx (
   input  logic [47:0] rxl_data,
   input  logic        rxl_marker,
   input  logic        core_rst_n,
-  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
@@ -27,7 +26,6 @@ module lane_rx (
   reset_sync u_lane_rst (
     .clk         (rxl_clk),
     .rst_async_n (core_rst_n),
-    .scan_mode   (scan_mode),
     .rst_n       (lane_rst_n)
   );
 

@@ -357,7 +357,9 @@ module regfile
   // Step table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_table <= STEP_RESET;
+      for (int m = 0; m < LEVELS; m++) begin
+        step_table[m] <= STEP_RESET[m*STEP_W +: STEP_W];
+      end
     end else if (write_now && sel_step) begin
       step_table[index] <= step_new[STEP_W-1:0];
     end
@@ -378,7 +380,7 @@ module regfile
         step_sel[n]        <= '0;
         slot_track_log2[n] <= '0;
         slot_track_thr[n]  <= '0;
-        slot_step[n]       <= STEP_RESET[0];
+        slot_step[n]       <= STEP_RESET[STEP_W-1:0];
       end else begin
         if (slot_load[n]) begin
           slot_in_use[n] <= 1'b1;

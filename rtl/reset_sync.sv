@@ -2,20 +2,19 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_async_n,
-  input  logic scan_mode,
   output logic rst_n
 );
 
   logic stage1;
   logic stage2;
 
+  // No test bypass: both stages sit on the scan chains, so a test pattern
+  // sets the domain's reset like any other register.
   always_ff @(posedge clk) begin
     stage1 <= rst_async_n;
     stage2 <= stage1;
   end
 
-  // In scan mode the reset pin drives the domain directly, so capture
-  // cycles see a controllable reset.
-  assign rst_n = scan_mode ? rst_async_n : stage2;
+  assign rst_n = stage2;
 
 endmodule

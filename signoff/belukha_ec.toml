@@ -65,14 +65,7 @@ scheme = "qualified"
 from = ["u_regfile.ack_rdata*", "u_regfile.ack_err"]
 reason = "answer held from before ack rises until req falls, read after the synchronized ack"
 
-# In shift every domain shifts its own chains and the reset pins drive the domains directly.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "scan_mode routes the reset pins around their synchronizers for test"
-
 [[allow]]
 what = "unread_input"
-names = ["apb_prot"]
-reason = "APB4 protection attributes are accepted and ignored, as the specification states"
+names = ["apb_prot", "scan_mode"]
+reason = "APB4 protection attributes are accepted and ignored; scan_mode marks test mode for the chip's test controller, and the block needs no bypass because its reset synchronizers are on the chains"

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# The checks that every landing runs, each counted as passed or failed
+set -uo pipefail
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (last lines of $out/$name.log)"
+        tail -n 25 "$out/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# A sign-off run passes here on SIGNOFF PASS, OPEN or PARTIAL, and its report lines are shown.
+signoff_check() {
+    local name=$1
+    shift
+    check "$name" signoff run signoff/belukha_ec.toml "$@" --out "$out/$name"
+    grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/$name.log" || true
+}
+
+signoff_check function --only lock,design,bench,coverage,mutants
+check flow make ci-flow
+check equivalence make equivalence
+signoff_check early --early build/5_place/belukha_ec.def
+check reset-x make reset-x reset-x-bad
+check scan-shift make scan-shift scan-shift-bad NETLIST=build/5_place/belukha_ec.v
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Sign-off of the built layout: the sign-off command, then our own checks on the final netlist
+set -uo pipefail
+out=build/signoff
+mkdir -p "$out"
+passed=0
+failed=0
+
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (last lines of $out/$name.log)"
+        tail -n 40 "$out/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+check signoff signoff run signoff/belukha_ec.toml --out "$out/belukha_ec"
+grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' "$out/signoff.log" || true
+check scan-shift make scan-shift NETLIST=build/final/belukha_ec.v
+check reset-x make reset-x reset-x-bad
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
