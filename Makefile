@@ -2,6 +2,7 @@
 
 DESIGN := belukha_ec
 BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk

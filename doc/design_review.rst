@@ -5,8 +5,8 @@ The plan was reviewed twice before design work, by reviewers who had only the
 requirements and the plan and were asked to break it with worked cases. The
 table keeps each fault that was shown with a failing case, the fix that went
 into the specification, and the bench run (``tb/README.rst``) or flow run
-(``runs/``) that covers it. Status is as of the run named in the README's
-results table.
+(``runs/``) that covers it. Status is that of sign-off run r07 (commit
+6521c28), whose bench check ran all twelve runs on the RTL.
 
 First review
 ------------
@@ -31,7 +31,7 @@ First review
        load together at s + 5 of the first strobe that finds all flags set,
        and are checked at every later strobe.
      - bench ``lanes``, ``resets``
-     - see README
+     - passes (r07)
    * - 2
      - With the slot sums in a registered chain, the loop delay differs per
        slot (6 down to 3 cycles); at 2mu = 0.05 with four slots the delayed
@@ -41,7 +41,7 @@ First review
        loop is four cycles for every slot. The specification states the
        loop and its margin (g = 0.3 against 0.445).
      - bench ``adapt``, ``workload``
-     - see README
+     - passes (r07)
    * - 3
      - Slots read ahead of ``eq_data`` and the locator after it, so their
        delay ranges differ by about 170 lags, and a copy of exactly 12,288
@@ -52,7 +52,7 @@ First review
        residual arrives; the writer's last word is bypassed. Delays are held
        to 1..12,284 and lags to 0..12,287.
      - bench ``range``
-     - see README
+     - passes (r07)
    * - 4
      - Right after reset a short scan with the search enabled ranks power-up
        contents of the profile macros, and windows at the top lags integrate
@@ -62,7 +62,7 @@ First review
        the scanned words; a window starts only once the history covers it;
        unwritten history is invalid and contributes zero.
      - bench ``search``, ``range``; gate simulation from random starts
-     - see README
+     - passes (r07, bench and gatesim)
    * - 5
      - A second scan sees cancelled echoes as weak, reloads every slot with
        weaker lags and clears the tables, so the strong echoes return.
@@ -70,7 +70,7 @@ First review
      - Slots are marked free or in use. The search skips bins near a slot in
        use and loads only free slots.
      - bench ``search``
-     - see README
+     - passes (r07)
    * - 6
      - Tables and register banks behind closed clock gates keep random
        contents through a synchronous reset, and a table clear is lost the
@@ -79,7 +79,7 @@ First review
      - Every clock gate enable is ORed with its domain's reset and with every
        clear aimed at its registers.
      - bench ``exact`` (slot load with adaptation off); four-state reset check
-     - see README
+     - passes (r07)
    * - 7
      - A tree built for 80 ps of skew puts the north input registers near the
        root and the east row late, so port registers miss the 45 ps bound to
@@ -88,7 +88,7 @@ First review
      - The trees place port registers and each lane's capture column near
        the clock's mean arrival; our own clock script reports the offsets.
      - sign-off ``clocks``; ``scripts`` clock report
-     - open until routing
+     - passes (r07): worst port register 11 ps from the mean at SS
    * - 8
      - At 24 lags a window is one and a half profile words and the macro has
        no write mask, so a scan of an odd window leaves or corrupts half a
@@ -96,20 +96,20 @@ First review
      - medium
      - At 24 lags windows run in pairs.
      - bench ``search`` (partial scan with an odd first window)
-     - see README
+     - passes (r07)
    * - 9
      - Early/late tracking needs symbols outside the 26 of the taps.
      - low
      - The reader selects 28 symbols.
      - bench ``drift``
-     - see README
+     - passes (r07)
    * - 10
      - The slot's datapath is larger than planned, so the size rule would pick
        ``LAGS`` by estimate error.
      - low
      - ``LAGS`` is set from the first synthesis count.
      - ``runs/`` first synthesis record
-     - see README
+     - done (r01: 85,334 cells at 32 lags; LAGS = 24)
    * - 11
      - ``core_rst_n`` was not seen in the ``apb_clk`` domain, so an access
        during a long core reset would stall the bus.
@@ -117,7 +117,7 @@ First review
      - The core reset is synchronized into ``apb_clk`` and the bridge answers
        at once with ``apb_slverr``.
      - bench ``resets``
-     - see README
+     - passes (r07)
 
 Second review
 -------------
@@ -141,7 +141,7 @@ Second review
        and b select the same entry in two or three tables. The specification
        states the gains.
      - bench ``patterns``
-     - see README
+     - passes (r07)
    * - 13
      - The first search fills every free slot with noise bins, since it has
        no threshold, so a later strong echo finds no free slot.
@@ -149,7 +149,7 @@ Second review
      - A detection threshold, ``SEARCH_CFG.threshold``, scaled by 8k for the
        window length. A pass that finds nothing ends the search.
      - bench ``search`` (noise-only channel)
-     - see README
+     - passes (r07)
    * - 14
      - A slot marked free keeps cancelling, so its echo looks weak to the
        next search and a weaker echo takes the slot.
@@ -157,4 +157,4 @@ Second review
      - A free slot is inactive: its estimate is zero, it neither adapts nor
        tracks, and clearing ``in_use`` clears its tables.
      - bench ``search``
-     - see README
+     - passes (r07)

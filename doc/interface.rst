@@ -3,7 +3,7 @@ belukha_ec interface
 
 This page gives what is seen at the ports and in the registers, to the
 detail that a testbench needs. The ports, the register map and the
-arithmetic are in :doc:`specification`. The figures here hold in mode
+arithmetic are in the specification. The figures here hold in mode
 ``func``.
 
 Lane pins
@@ -12,7 +12,7 @@ Lane pins
 Each lane bit is launched on the falling edge of its lane clock and is valid
 from 320 ps before to 320 ps after the rising edge at the pins. The capture
 flops take it on that rising edge. Lane-to-lane skew is up to two cycles, and
-the marker window of :doc:`specification` holds.
+the marker window of the specification holds.
 
 North and east
 --------------

@@ -84,23 +84,22 @@ ignores ``apb_sel`` until its reset synchronizer releases).
 Ports
 -----
 
-===================================== ===== ========== ===========================================================
-Port                                  Dir   Clock      Meaning
-===================================== ===== ========== ===========================================================
-``rxl_clkN``                          in    own        forwarded lane clock, N = 0..3
-``rxl_dataN`` [47:0]                  in    ``rxl_clkN`` samples 6N..6N+5; sample 6N+k in bits [8k+7:8k], two's
-                                                       complement
-``rxl_markerN``                       in    ``rxl_clkN`` high with the word sent on a frame strobe
-``core_clk``, ``core_rst_n``          in               core clock and reset
-``tx_data`` [47:0]                    in    core_clk   24 PAM4 symbols, symbol 0 (the earliest) in [1:0]
-``tx_valid``                          in    core_clk   ``tx_data`` carries symbols
-``frame_strobe``                      in    core_clk   one cycle high at the start of a frame
-``eq_data`` [191:0]                   out   core_clk   cleaned sample i in bits [8i+7:8i], sample 0 the earliest
-``eq_valid``                          out   core_clk   ``eq_data`` carries samples
-``apb_*``                             both  apb_clk    APB4 slave, 16-bit byte address, 32-bit data
-``scan_en``, ``scan_mode``            in    static     low in ``func``, high in ``shift``
-``scan_in`` [19:0], ``scan_out`` [19:0] both shift     20 scan chains
-===================================== ===== ========== ===========================================================
+======================================= ==== ============ =================================================================
+Port                                    Dir  Clock        Meaning
+======================================= ==== ============ =================================================================
+``rxl_clkN``                            in   own          forwarded lane clock, N = 0..3
+``rxl_dataN`` [47:0]                    in   ``rxl_clkN`` samples 6N..6N+5; sample 6N+k in bits [8k+7:8k], two's complement
+``rxl_markerN``                         in   ``rxl_clkN`` high with the word sent on a frame strobe
+``core_clk``, ``core_rst_n``            in                core clock and reset
+``tx_data`` [47:0]                      in   ``core_clk`` 24 PAM4 symbols, symbol 0 (the earliest) in [1:0]
+``tx_valid``                            in   ``core_clk`` ``tx_data`` carries symbols
+``frame_strobe``                        in   ``core_clk`` one cycle high at the start of a frame
+``eq_data`` [191:0]                     out  ``core_clk`` cleaned sample i in bits [8i+7:8i], sample 0 the earliest
+``eq_valid``                            out  ``core_clk`` ``eq_data`` carries samples
+``apb_*``                               both ``apb_clk``  APB4 slave, 16-bit byte address, 32-bit data
+``scan_en``, ``scan_mode``              in   static       low in ``func``, high in ``shift``
+``scan_in`` [19:0], ``scan_out`` [19:0] both shift        20 scan chains
+======================================= ==== ============ =================================================================
 
 Symbol codes 0, 1, 2 and 3 stand for the levels -3, -1, +1 and +3.
 ``apb_prot`` is accepted and ignored. ``scan_mode`` is not read inside the
@@ -352,29 +351,29 @@ access while the core is in reset end with ``apb_slverr`` and change nothing.
 Byte strobes are honoured on every writable register; a write with no strobe
 set changes nothing.
 
-=================== ========== ===== ===================================================================
-Address             Name       Type  Fields (reset value)
-=================== ========== ===== ===================================================================
-0x0000              ID         RO    [31:8] 0xBEC0_00, [7:0] LAGS
-0x0004              CTRL       RW    [0] scan_start (write 1 to start, reads 0); [1] search_en (0);
-                                     [2] error_clear (write 1 clears the align errors, reads 0)
-0x0008              STATUS     RO    [0] scan_busy, [1] search_busy, [2] prof_clear, [3] aligned
-                                     (``eq_valid``), [7:4] lane aligned flags, [11:8] align_error,
-                                     [15:12] slot in_use
-0x000C              SCAN_CFG   RW    [4:0] window_log2 (6); writes are clamped to 6..16
-0x0010              SCAN_RANGE RW    [9:0] first_window (0), [25:16] last_window (0); clamped to the
-                                     window count - 1
-0x0014              SEARCH_CFG RW    [13:0] separation (8), [23:16] threshold (0)
-0x0020 + 4m         STEPm      RW    [13:0] step table entry m, m = 0..3 (2, 4, 41, 205)
-0x0040 + 16n        SLOT_CFGn  RW    [0] in_use (0), [1] adapt_en (0), [2] track_en (0), [5:4] step_sel
-                                     (0), [11:8] track_log2 (0), [31:16] track_thr (0)
-0x0044 + 16n        SLOT_DELAYn RW   [13:0] delay (1); writes are clamped to 1..12,284; reads give the
-                                     delay in force
-0x0048 + 16n        SLOT_STATn RO    [0] covered (the history covers the delay), [15:8] moves
-0x0100 + 64n +      TABLEn     RW    [20:0] entry of level v of tap t, sign-extended on read (0)
+=================== =========== ===== ===================================================================
+Address             Name        Type  Fields (reset value)
+=================== =========== ===== ===================================================================
+0x0000              ID          RO    [31:8] 0xBEC0_00, [7:0] LAGS
+0x0004              CTRL        RW    [0] scan_start (write 1 to start, reads 0); [1] search_en (0);
+                                      [2] error_clear (write 1 clears the align errors, reads 0)
+0x0008              STATUS      RO    [0] scan_busy, [1] search_busy, [2] prof_clear, [3] aligned
+                                      (``eq_valid``), [7:4] lane aligned flags, [11:8] align_error,
+                                      [15:12] slot in_use
+0x000C              SCAN_CFG    RW    [4:0] window_log2 (6); writes are clamped to 6..16
+0x0010              SCAN_RANGE  RW    [9:0] first_window (0), [25:16] last_window (0); clamped to the
+                                      window count - 1
+0x0014              SEARCH_CFG  RW    [13:0] separation (8), [23:16] threshold (0)
+0x0020 + 4m         STEPm       RW    [13:0] step table entry m, m = 0..3 (2, 4, 41, 205)
+0x0040 + 16n        SLOT_CFGn   RW    [0] in_use (0), [1] adapt_en (0), [2] track_en (0), [5:4] step_sel
+                                      (0), [11:8] track_log2 (0), [31:16] track_thr (0)
+0x0044 + 16n        SLOT_DELAYn RW    [13:0] delay (1); writes are clamped to 1..12,284; reads give the
+                                      delay in force
+0x0048 + 16n        SLOT_STATn  RO    [0] covered (the history covers the delay), [15:8] moves
+0x0100 + 64n +      TABLEn      RW    [20:0] entry of level v of tap t, sign-extended on read (0)
 16t + 4v
-0x8000 + 4q         PROFILE    RO    bins 4q to 4q+3, bin 4q in [7:0], q = 0..3,071
-=================== ========== ===== ===================================================================
+0x8000 + 4q         PROFILE     RO    bins 4q to 4q+3, bin 4q in [7:0], q = 0..3,071
+=================== =========== ===== ===================================================================
 
 Slot n is 0..3. ``in_use`` is also set by the peak search, and the delay and
 tables are also written by the peak search and by tracking.
@@ -391,4 +390,5 @@ cycles earlier, so up to three adaptation updates of that entry are lost.
 Floorplan and clocking
 ----------------------
 
-See :doc:`floorplan`.
+The floorplan, pins, power grid and clock trees are described in the
+document *Floorplan and clocking*.

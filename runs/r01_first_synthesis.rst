@@ -9,18 +9,18 @@ without timing repair.
 Cells by unit
 -------------
 
-================= ======= ==============
-Unit              Cells   Plan estimate
-================= ======= ==============
-each slot         13,841 to 14,321   7,500
-locator (32 lags) 16,686  13,560
-output row        3,056   2,500
-peak search       2,367   800
-register file     1,748   2,500 (with the bridge)
-each lane         about 805   950
+================= ================ =======================
+Unit              Cells            Plan estimate
+================= ================ =======================
+each slot         13,841 to 14,321 7,500
+locator (32 lags) 16,686           13,560
+output row        3,056            2,500
+peak search       2,367            800
+register file     1,748            2,500 (with the bridge)
+each lane         about 805        950
 other             under 650 each
-total             85,334  55,000
-================= ======= ==============
+total             85,334           55,000
+================= ================ =======================
 
 The slots are nearly twice the estimate: 72 exact 21-bit table lookups and
 24 three-input sums per slot make about 5,700 cells, and the history reader
