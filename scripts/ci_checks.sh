@@ -3,22 +3,7 @@
 set -uo pipefail
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-
-check() {
-    local name=$1
-    shift
-    echo "== $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name (last lines of $out/$name.log)"
-        tail -n 25 "$out/$name.log"
-        failed=$((failed + 1))
-    fi
-}
+source "$(dirname "$0")/check_runner.sh"
 
 # A sign-off run passes here on SIGNOFF PASS, OPEN or PARTIAL, and its report lines are shown.
 signoff_check() {

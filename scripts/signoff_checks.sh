@@ -3,22 +3,7 @@
 set -uo pipefail
 out=build/signoff
 mkdir -p "$out"
-passed=0
-failed=0
-
-check() {
-    local name=$1
-    shift
-    echo "== $name: $*"
-    if "$@" > "$out/$name.log" 2>&1; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    else
-        echo "FAIL $name (last lines of $out/$name.log)"
-        tail -n 40 "$out/$name.log"
-        failed=$((failed + 1))
-    fi
-}
+source "$(dirname "$0")/check_runner.sh"
 
 check signoff signoff run signoff/belukha_ec.toml --out "$out/belukha_ec"
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' "$out/signoff.log" || true
