@@ -239,13 +239,16 @@ check-floorplan-bad: $(PLACE_DONE)
 
 ci-flow: check-floorplan check-floorplan-bad
 
-# Equivalence of the placed netlist with the RTL, in function: scan_en is held at 0 and scan_out
-# comes off both designs. The checker refuses paths through links, so it runs in the real folder.
+# Equivalence of the placed netlist, or of EQUIVALENCE_NETLIST, with the RTL, in function: scan_en
+# is held at 0 and scan_out comes off both designs. The checker refuses paths through links, so it
+# runs in the real folder.
+EQUIVALENCE_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
+
 equivalence: $(PLACE_DONE)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(call reference,$(EQUIVALENCE_DIR)/in/ref.v,$(RTL)) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;/ wire [19:0] scan_out;/' \
-		$(PLACE_DIR)/$(DESIGN).v > $(EQUIVALENCE_DIR)/in/net.v
+		$(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/net.v
 	! grep -q 'output .*scan_out' $(EQUIVALENCE_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" $(equivalence_job) \

@@ -26,8 +26,19 @@ SS, TT and FF, routing, power, IR drop, DRC and LVS.
 ``rtl`` could not run. Its first reader, slang inside yosys, was killed by
 the kernel for memory (the kernel log shows yosys at 16 to 19 GB killed
 while the other checks ran), and the fallback reader does not take the
-package import in the top's header. The check was run again alone
-(``--only rtl``, one core); see ``signoff/pending`` for its outcome.
+package import in the top's header. Run again alone (``--only rtl``, one
+core, 13 minutes), the same read grew to 48 GB and was killed again:
+
+::
+
+   Out of memory: Killed process 29584 (yosys.bin) total-vm:54794888kB, anon-rss:48006436kB
+   ERROR rtl          0 of 1 items passed, 796 s
+
+So the check can't serve a design of this size on this machine, and it
+stays open as a fault of the command. Our equivalence job stands in: on the
+final routed netlist it ends ``Verdict: EQUIVALENT (exit 0)`` in 42 s, with
+``scan_en`` held at 0, registers free, and the macros compared at their
+pins.
 
 =============================== ============
 Figure                          Value
