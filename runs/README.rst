@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS in mode
-``func`` unless the row says otherwise: laypnr's estimate with ideal clocks
+``func`` unless the row says otherwise: the layout tool's estimate with ideal clocks
 for placement rows, sign-off's extracted timing for sign-off rows. Hold is
 the worst over SS, TT and FF. Overflow is global routing's count of gcell
 edges over capacity; DRC is the router's violations, then sign-off's DRC

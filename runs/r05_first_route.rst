@@ -25,7 +25,7 @@ and moves the port registers away from the mean arrival. The macros' clock
 pins are taken off the macro tree and each gets a leaf buffer fed from the
 nearest register leaf.
 
-r05, stage by stage (ps, laypnr's estimates or extraction):
+r05, stage by stage (ps, the layout tool's estimates or extraction):
 
 =============================== =================== ======== ========
 Stage                           SS setup WNS / TNS  SS hold  FF hold

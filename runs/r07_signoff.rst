@@ -36,7 +36,7 @@ core, 13 minutes), the same read grew to 48 GB and was killed again:
 
 So the check can't serve a design of this size on this machine, and it
 stays open as a fault of the command. Our equivalence job stands in: on the
-final routed netlist it ends ``Verdict: EQUIVALENT (exit 0)`` in 42 s, with
+final routed netlist it proves equivalence in 42 s, with
 ``scan_en`` held at 0, registers free, and the macros compared at their
 pins.
 
