@@ -103,3 +103,10 @@ max = 10
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: the frozen netlist at 54% starting utilization, 1.6:1, with a 2.16 um
+# margin, gives a die of 43,802 um2. The outline is fixed from here on.
+[[goal]]
+figure = "die_area_um2"
+min = 43700
+max = 43900
