@@ -15,7 +15,7 @@ First review
    :header-rows: 1
    :widths: 4 34 8 30 14 10
 
-   * - #
+   * - \#
      - Failing case
      - Severity
      - Fix
@@ -126,7 +126,7 @@ Second review
    :header-rows: 1
    :widths: 4 34 8 30 14 10
 
-   * - #
+   * - \#
      - Failing case
      - Severity
      - Fix

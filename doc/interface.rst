@@ -59,26 +59,38 @@ meets a core event, the testbench therefore accepts either order, and the
 outcome is one of the two that the rows below give for an access before and
 after the event.
 
-================================================ ===============================================================
-Requests                                         Outcome
-================================================ ===============================================================
-Profile macro: clear, locator write, peak        One access a cycle in that order. An APB read waits. An APB
-search read and APB read in one cycle            read during a scan returns the bin as it is when served.
-APB write to a table entry in the cycle that     The APB value is written, and that cycle's update of that
-adaptation updates it                            entry is lost. Other entries update as usual.
-Both residual samples select one entry           The entry moves by half the step times the sum of both
-                                                 residuals, unless the skip rule skips the update.
-APB write to ``SLOT_DELAY`` in the cycle of a    The written delay is taken, the move is dropped, the tables
-tracking move                                    do not shift, and the sums restart.
-Peak search load and APB write of ``SLOT_DELAY`` The load wins.
-or ``SLOT_CFG.in_use`` in one cycle
-Peak search load into a slot in use              Never happens: each pass checks ``in_use`` as it loads, and a
-                                                 slot that APB marked in use meanwhile is skipped.
-``scan_start`` while a scan or search runs       Ignored.
-APB write clearing ``in_use``                    The tables are cleared in the cycle after the write, and the
-                                                 estimate is zero from the cycle after that.
-Table clear (load or ``in_use`` falling) and an  The clear wins.
-APB table write in one cycle
-APB table write and the table shift of a         The APB value is written, and the other entries shift.
-tracking move in one cycle
-================================================ ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Profile macro: clear, locator write, peak search read and APB read in
+       one cycle
+     - One access a cycle in that order. An APB read waits. An APB read
+       during a scan returns the bin as it is when served.
+   * - APB write to a table entry in the cycle that adaptation updates it
+     - The APB value is written, and that cycle's update of that entry is
+       lost. Other entries update as usual.
+   * - Both residual samples select one entry
+     - The entry moves by half the step times the sum of both residuals,
+       unless the skip rule skips the update.
+   * - APB write to ``SLOT_DELAY`` in the cycle of a tracking move
+     - The written delay is taken, the move is dropped, the tables do not
+       shift, and the sums restart.
+   * - Peak search load and APB write of ``SLOT_DELAY`` or
+       ``SLOT_CFG.in_use`` in one cycle
+     - The load wins.
+   * - Peak search load into a slot in use
+     - Never happens: each pass checks ``in_use`` as it loads, and a slot
+       that APB marked in use meanwhile is skipped.
+   * - ``scan_start`` while a scan or search runs
+     - Ignored.
+   * - APB write clearing ``in_use``
+     - The tables are cleared in the cycle after the write, and the estimate
+       is zero from the cycle after that.
+   * - Table clear (load or ``in_use`` falling) and an APB table write in one
+       cycle
+     - The clear wins.
+   * - APB table write and the table shift of a tracking move in one cycle
+     - The APB value is written, and the other entries shift.

@@ -17,17 +17,17 @@ once) is 24. It may be 24, 32 or 48; 24 gives the count nearest the planned
 Clocks and modes
 ----------------
 
-========================== ============== ========= =====================================
-Clock                      Source         Period    Relation
-========================== ============== ========= =====================================
-``core_clk``               PHY receive    0.9035 ns main clock, 26.5625 GBd / 24
-                           PLL
-``rxl_clk0``..``rxl_clk3`` ADC, one per   0.9035 ns same source as ``core_clk``, unknown
-                           lane                     and differing phase; timed as
-                                                    asynchronous to every other clock
-``apb_clk``                module         8.0 ns    asynchronous
-                           controller
-========================== ============== ========= =====================================
+============================ ============== ========= =====================================
+Clock                        Source         Period    Relation
+============================ ============== ========= =====================================
+``core_clk``                 PHY receive    0.9035 ns main clock, 26.5625 GBd / 24
+                             PLL
+``rxl_clk0`` to ``rxl_clk3`` ADC, one per   0.9035 ns same source as ``core_clk``, unknown
+                             lane                     and differing phase; timed as
+                                                      asynchronous to every other clock
+``apb_clk``                  module         8.0 ns    asynchronous
+                             controller
+============================ ============== ========= =====================================
 
 In mode ``func`` every clock runs at its own period with ``scan_en`` and
 ``scan_mode`` low. In mode ``shift`` every clock runs at 10 ns with
@@ -90,7 +90,7 @@ Port                                    Dir  Clock        Meaning
 ``rxl_clkN``                            in   own          forwarded lane clock, N = 0..3
 ``rxl_dataN`` [47:0]                    in   ``rxl_clkN`` samples 6N..6N+5; sample 6N+k in bits [8k+7:8k], two's complement
 ``rxl_markerN``                         in   ``rxl_clkN`` high with the word sent on a frame strobe
-``core_clk``, ``core_rst_n``            in                core clock and reset
+``core_clk``, ``core_rst_n``            in   \-           core clock and reset
 ``tx_data`` [47:0]                      in   ``core_clk`` 24 PAM4 symbols, symbol 0 (the earliest) in [1:0]
 ``tx_valid``                            in   ``core_clk`` ``tx_data`` carries symbols
 ``frame_strobe``                        in   ``core_clk`` one cycle high at the start of a frame
@@ -351,29 +351,28 @@ access while the core is in reset end with ``apb_slverr`` and change nothing.
 Byte strobes are honoured on every writable register; a write with no strobe
 set changes nothing.
 
-=================== =========== ===== ===================================================================
-Address             Name        Type  Fields (reset value)
-=================== =========== ===== ===================================================================
-0x0000              ID          RO    [31:8] 0xBEC0_00, [7:0] LAGS
-0x0004              CTRL        RW    [0] scan_start (write 1 to start, reads 0); [1] search_en (0);
-                                      [2] error_clear (write 1 clears the align errors, reads 0)
-0x0008              STATUS      RO    [0] scan_busy, [1] search_busy, [2] prof_clear, [3] aligned
-                                      (``eq_valid``), [7:4] lane aligned flags, [11:8] align_error,
-                                      [15:12] slot in_use
-0x000C              SCAN_CFG    RW    [4:0] window_log2 (6); writes are clamped to 6..16
-0x0010              SCAN_RANGE  RW    [9:0] first_window (0), [25:16] last_window (0); clamped to the
-                                      window count - 1
-0x0014              SEARCH_CFG  RW    [13:0] separation (8), [23:16] threshold (0)
-0x0020 + 4m         STEPm       RW    [13:0] step table entry m, m = 0..3 (2, 4, 41, 205)
-0x0040 + 16n        SLOT_CFGn   RW    [0] in_use (0), [1] adapt_en (0), [2] track_en (0), [5:4] step_sel
-                                      (0), [11:8] track_log2 (0), [31:16] track_thr (0)
-0x0044 + 16n        SLOT_DELAYn RW    [13:0] delay (1); writes are clamped to 1..12,284; reads give the
-                                      delay in force
-0x0048 + 16n        SLOT_STATn  RO    [0] covered (the history covers the delay), [15:8] moves
-0x0100 + 64n +      TABLEn      RW    [20:0] entry of level v of tap t, sign-extended on read (0)
-16t + 4v
-0x8000 + 4q         PROFILE     RO    bins 4q to 4q+3, bin 4q in [7:0], q = 0..3,071
-=================== =========== ===== ===================================================================
+======================= =========== ===== ===================================================================
+Address                 Name        Type  Fields (reset value)
+======================= =========== ===== ===================================================================
+0x0000                  ID          RO    [31:8] 0xBEC0_00, [7:0] LAGS
+0x0004                  CTRL        RW    [0] scan_start (write 1 to start, reads 0); [1] search_en (0);
+                                          [2] error_clear (write 1 clears the align errors, reads 0)
+0x0008                  STATUS      RO    [0] scan_busy, [1] search_busy, [2] prof_clear, [3] aligned
+                                          (``eq_valid``), [7:4] lane aligned flags, [11:8] align_error,
+                                          [15:12] slot in_use
+0x000C                  SCAN_CFG    RW    [4:0] window_log2 (6); writes are clamped to 6..16
+0x0010                  SCAN_RANGE  RW    [9:0] first_window (0), [25:16] last_window (0); clamped to the
+                                          window count - 1
+0x0014                  SEARCH_CFG  RW    [13:0] separation (8), [23:16] threshold (0)
+0x0020 + 4m             STEPm       RW    [13:0] step table entry m, m = 0..3 (2, 4, 41, 205)
+0x0040 + 16n            SLOT_CFGn   RW    [0] in_use (0), [1] adapt_en (0), [2] track_en (0), [5:4] step_sel
+                                          (0), [11:8] track_log2 (0), [31:16] track_thr (0)
+0x0044 + 16n            SLOT_DELAYn RW    [13:0] delay (1); writes are clamped to 1..12,284; reads give the
+                                          delay in force
+0x0048 + 16n            SLOT_STATn  RO    [0] covered (the history covers the delay), [15:8] moves
+0x0100 + 64n + 16t + 4v TABLEn      RW    [20:0] entry of level v of tap t, sign-extended on read (0)
+0x8000 + 4q             PROFILE     RO    bins 4q to 4q+3, bin 4q in [7:0], q = 0..3,071
+======================= =========== ===== ===================================================================
 
 Slot n is 0..3. ``in_use`` is also set by the peak search, and the delay and
 tables are also written by the peak search and by tracking.

@@ -11,10 +11,10 @@ items. Area is the cell area with the macros (synthesis), or the die.
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 Run Stage reached        WNS (ps) TNS (ps) Hold (ps)     Overflow  DRC     Cells, area                   Record
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
-r01 placement            -147.7   -37,161  -             -         -       85,334; 23,244 um2            ``r01_first_synthesis.rst``
-r02 placement            -67.4    -3,980   -             -         -       82,921; 22,779 um2            ``r03_placed_timing.rst``
-r03 placement            -68.9    -2,412   -             -         -       81,059; 22,679 um2            ``r03_placed_timing.rst``
-r04 GDS; timing sign-off +38.4    0        -47.6 (shift) -         0       94,608 placed                 ``r05_first_route.rst``
+r01 placement            -147.7   -37,161  \-            \-        \-      85,334; 23,244 um2            ``r01_first_synthesis.rst``
+r02 placement            -67.4    -3,980   \-            \-        \-      82,921; 22,779 um2            ``r03_placed_timing.rst``
+r03 placement            -68.9    -2,412   \-            \-        \-      81,059; 22,679 um2            ``r03_placed_timing.rst``
+r04 GDS; timing sign-off +38.4    0        -47.6 (shift) \-        0       94,608 placed                 ``r05_first_route.rst``
 r05 GDS; timing sign-off +31.3    0        +5.9          286 edges 0       92,834 placed; 59.8%          ``r05_first_route.rst``
 r06 whole sign-off       +31.3    0        +5.6          286 edges 0; pass die 43,936 um2                ``r06_first_signoff.rst``
 r07 whole sign-off       +31.8    0        +4.9          354 edges 0; pass 90,001 placed; die 43,802 um2 ``r07_signoff.rst``

@@ -18,7 +18,7 @@ output row        3,056            2,500
 peak search       2,367            800
 register file     1,748            2,500 (with the bridge)
 each lane         about 805        950
-other             under 650 each
+other             under 650 each   \-
 total             85,334           55,000
 ================= ================ =======================
 

@@ -30,7 +30,7 @@ r05, stage by stage (ps, the layout tool's estimates or extraction):
 =============================== =================== ======== ========
 Stage                           SS setup WNS / TNS  SS hold  FF hold
 =============================== =================== ======== ========
-Place (ideal clocks)            -67.6 / -2,075      -        -
+Place (ideal clocks)            -67.6 / -2,075      \-       \-
 Clock tree, before repair       -144.4 / -12,223    -27.7    -44.1
 Clock tree, after repair        +4.6 / 0            +16.9    +5.0
 Global route                    -35.9 / -338        +14.3    -7.2
