@@ -240,21 +240,57 @@ to update with.
 
 Loop delay and margin. An entry change at edge k reaches the slot's estimate
 register at k+1, ``eq_data`` at k+2, the product register at k+3 and can
-change the entry again at k+4, for every slot. Updates come every second
-edge, so update m sees the tables as they were after update m - 2, and a
-common error follows E(m+1) = E(m) - g E(m-1), which is stable for g below 1.
-With random symbols each residual sample moves three entries, each used by a
-quarter of the samples, so g = slots x 2 x 3 x step / 4, which is 0.3 for
-four slots at 2mu = 0.05. Whatever the symbols, an entry moves by at most one
-step times the largest residual, so a sample's estimate moves by at most
-3 x step of it for each slot, and g is at most 0.6 for four slots at 0.05: a
-margin of 1.67 for any pattern. (An update in every cycle would have a
-four-edge loop, E(k+4) = E(k+3) - g E(k), stable only below 0.445, which
-repeating patterns of period 5 exceed.) The testbench adapts four slots at
-0.05 with random symbols, with one level held, and with repeating patterns
-of period 2 to 8. Samples a and b lie 12 symbols apart, so with one level
-held, or a pattern whose period divides 12 (2, 3, 4, 6), the skip rule skips
-every update and the tables stay as they are; periods 5, 7 and 8 adapt.
+change the entry again at k+4, for every slot. We model a common error e in
+the entries as
+
+  e[n+1] = e[n] - g e[n-d]
+
+where n counts updates, d is the loop delay in updates and g is the gain of
+one update on a sample's estimate, summed over the slots. It is stable when
+every root of z^(d+1) - z^d + g lies inside the unit circle. Updates come
+every second edge, so update n sees the tables as they were after update
+n - 2, which makes d = 1, stable for g below 1. With random symbols each
+residual sample moves three entries, each used by a quarter of the samples,
+so g = slots x 2 x 3 x step / 4, which is 0.3 for four slots at 2mu = 0.05.
+Whatever the symbols, an entry moves by at most one step times the largest
+residual, so a sample's estimate moves by at most 3 x step of it for each
+slot, and g is at most 0.6 for four slots at 0.05: a margin of 1.67 for any
+pattern. Adding both samples' deltas to a shared entry instead of taking
+their mean would double that worst case to 1.2. The testbench adapts four
+slots at 0.05 with random symbols, with one level held, and with repeating
+patterns of period 2 to 8. Samples a and b lie 12 symbols apart, so with one
+level held, or a pattern whose period divides 12 (2, 3, 4, 6), the skip rule
+skips every update and the tables stay as they are; periods 5, 7 and 8 adapt.
+
+Departure from the requirements. The requirements ask that each entry move
+by step times residual using two samples per cycle. The slot uses the two
+samples of every second edge, one sample per cycle on average, because
+updates at every edge are not stable for every transmit pattern at the
+largest step. An update at every edge would see the tables as they were
+four updates before (d = 3, the four-edge loop above), or three updates
+before if the loop lost one register (d = 2, a three-edge loop). At the
+worst-case gain g = 0.6 (four slots, step 205/4096 for 2mu = 0.05) the
+largest pole magnitudes are:
+
+============================= === ============ ===============
+Update rule                   d   Stable for g Pole at g = 0.6
+============================= === ============ ===============
+every edge, four-edge loop    3   below 0.445  1.06
+every edge, three-edge loop   2   below 0.618  0.99
+every second edge (the slot)  1   below 1      0.77
+============================= === ============ ===============
+
+With the step exactly 205/4096 (g = 0.6006) the poles are 1.064, 0.992 and
+0.775. Updates at every edge would diverge in the four-edge loop, and a
+three-edge loop would be stable with no margin, its error falling by less
+than 1% an update. The testbench run ``patterns`` showed the divergence while
+the slot still updated at every edge: a transmit pattern of period 5 locked
+a residual sample to one pattern phase and the loop diverged. With the
+chosen rule that run passes. The cost is that half of the residual samples
+are not used. It does not slow the settling of a common error: at the
+random-symbol gain of 0.3 such an error shrinks by a factor of 0.55 every
+two cycles, about 0.74 a cycle, where updates at every edge in the
+four-edge loop would give 0.92 a cycle.
 
 Free and in use
 ~~~~~~~~~~~~~~~
