@@ -1,0 +1,74 @@
+# Checks of the hand-off views against the final layout
+
+HANDOFF_DIR := $(BUILD)/views_check
+
+# The block routes M1 to M7 and leaves M8, M9 and the cuts to them to the top's grid.
+ROUTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+TOP_LAYERS := V7 M8 V8 M9
+
+# The model's checks are read at its zero-slew table points and should equal the block's to the
+# printed 0.01 ps. Its clock-to-output arcs are interpolated in load, between 2.88 and 11.52 fF
+# for the 4 and 10 fF of the constraints, which leaves up to 1.5 ps.
+CHECK_TOLERANCE := 0.5
+OUTPUT_TOLERANCE := 2.0
+
+corner_libs = $(if $(filter ss,$(1)),$(LIB_FILES),$(FAST_LIB_FILES))
+
+# The checks read build/final and build/views as they are and never build a stage, because a
+# key that moved with an edit elsewhere in the tree would rebuild the flow from synthesis. They
+# refuse views that are missing or older than the final layout.
+VIEWS_MADE := $(firstword $(wildcard $(VIEWS_DIR)/done.*))
+define views_ready
+	@test -n "$(VIEWS_MADE)" || { echo "no finished views in $(VIEWS_DIR): make views first"; exit 1; }
+	@test ! $(FINAL_DIR)/$(DESIGN).odb -nt $(VIEWS_MADE) \
+		|| { echo "the views in $(VIEWS_DIR) are older than the final layout: make views first"; exit 1; }
+endef
+
+.PHONY: check-views check-views-bad
+
+# Block timing in the model's terms, from the constraints that the model was written from
+$(HANDOFF_DIR)/block_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/model_paths.tcl $(FUNC_SDC)
+	$(views_ready)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/model_$*.sdc
+	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$*.spef \
+		SDC_FILE=$(HANDOFF_DIR)/model_$*.sdc CORNER_LIB_FILES="$(call corner_libs,$*)" OUTPUT_FILE=$@.part \
+		$(call layout,scripts/model_paths.tcl) > $(HANDOFF_DIR)/block_$*.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/block_$*.log; exit 1; }
+	mv $@.part $@
+
+# Abstract against the DEF, and each corner's model against the block. Every report is printed
+# before the target fails on a miss.
+check-views: $(HANDOFF_DIR)/block_ss.txt $(HANDOFF_DIR)/block_ff.txt
+	$(views_ready)
+	rm -f $(HANDOFF_DIR)/misses
+	python3 scripts/check_abstract.py $(VIEWS_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).def \
+		--routed $(ROUTED_LAYERS) --free $(TOP_LAYERS) --report $(HANDOFF_DIR)/abstract.txt \
+		|| echo abstract >> $(HANDOFF_DIR)/misses
+	for corner in ss ff; do \
+		python3 scripts/check_model.py $(VIEWS_DIR)/$(DESIGN)_$$corner.lib $(HANDOFF_DIR)/block_$$corner.txt \
+			--corner $$corner --input-tolerance $(CHECK_TOLERANCE) --output-tolerance $(OUTPUT_TOLERANCE) \
+			--report $(HANDOFF_DIR)/model_$$corner.txt || echo model_$$corner >> $(HANDOFF_DIR)/misses; \
+	done
+	test ! -e $(HANDOFF_DIR)/misses
+
+# The checks must fail on an abstract with rxl_data2[7] one track off and on an SS model whose
+# tx_valid setup is 20 ps tighter, and name each.
+check-views-bad: $(HANDOFF_DIR)/block_ss.txt
+	rm -rf $(HANDOFF_DIR)/bad && mkdir -p $(HANDOFF_DIR)/bad
+	python3 tests/cases/views_faults.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+		$(HANDOFF_DIR)/bad/$(DESIGN).lef $(HANDOFF_DIR)/bad/$(DESIGN)_ss.lib
+	if python3 scripts/check_abstract.py $(HANDOFF_DIR)/bad/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN).def \
+		--routed $(ROUTED_LAYERS) --free $(TOP_LAYERS) --report $(HANDOFF_DIR)/bad/abstract.txt > /dev/null; then \
+		echo "the abstract check passed a LEF with a moved pin"; exit 1; fi
+	grep '^MISS' $(HANDOFF_DIR)/bad/abstract.txt
+	test $$(grep -c '^MISS' $(HANDOFF_DIR)/bad/abstract.txt) -eq 1
+	grep -q '^MISS pins: rxl_data2\[7\] shapes differ' $(HANDOFF_DIR)/bad/abstract.txt
+	if python3 scripts/check_model.py $(HANDOFF_DIR)/bad/$(DESIGN)_ss.lib $(HANDOFF_DIR)/block_ss.txt \
+		--corner ss --input-tolerance $(CHECK_TOLERANCE) --output-tolerance $(OUTPUT_TOLERANCE) \
+		--report $(HANDOFF_DIR)/bad/model_ss.txt > /dev/null; then \
+		echo "the model check passed a model with a changed arc"; exit 1; fi
+	grep '^MISS' $(HANDOFF_DIR)/bad/model_ss.txt
+	test $$(grep -c '^MISS' $(HANDOFF_DIR)/bad/model_ss.txt) -eq 1
+	grep -q '^MISS north: tx_valid setup rise: model' $(HANDOFF_DIR)/bad/model_ss.txt
+	@echo "the view checks found the moved pin and the changed arc"
