@@ -85,7 +85,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=lanes +seed=2",
-      "+test=lanes +seed=12",
+      "+test=lanes +seed=12 +trials=100",
       "+test=resets +seed=3",
       "+test=exact +seed=4",
       "+test=adapt +seed=5",

@@ -58,6 +58,18 @@ class bench_base;
   real core_fall_time;
   bit late_rise_reported;
 
+  // Lane words as the capture flops take them, each with the number of the
+  // core edge that opens its marker window
+  int          capture_edge [LANES][CAPTURE_RING];
+  logic [47:0] capture_word [LANES][CAPTURE_RING];
+  int          capture_count [LANES];
+
+  // Words still to be traced back to the lane pins, and their latencies
+  int trial_words;
+  int trial_measured;
+  int trial_latency_min;
+  int trial_latency_max;
+
   // APB cycle count, for the idle check after an APB reset
   int apb_cycle;
   int apb_reset_cycle;
@@ -152,6 +164,7 @@ class bench_base;
         counted_cycles++;
         if (valid === 1'b1) counted_samples += SAMPLES;
       end
+      if (trial_words > 0 && valid === 1'b1) measure_pin_latency(c, eq);
       eq_check.check(c, eq, valid === 1'b1);
     end
   endfunction
@@ -185,6 +198,45 @@ class bench_base;
     if (found < latency_min) latency_min = found;
     if (found > latency_max) latency_max = found;
     latency_count++;
+  endfunction
+
+  function void lane_capture(int lane, int lane_edge, logic [47:0] word);
+    int entry = capture_count[lane] % CAPTURE_RING;
+    capture_edge[lane][entry] = lane_edge;
+    capture_word[lane][entry] = word;
+    capture_count[lane]++;
+  endfunction
+
+  // Latency of the word on eq_data after edge c from the lane edge that
+  // captured it. Each lane's part must equal exactly one of the last words
+  // captured on that lane, and all four parts must come from one lane edge.
+  function void measure_pin_latency(int c, logic [191:0] eq);
+    int lane_edge [LANES];
+    int hits;
+    int latency;
+    trial_words--;
+    for (int n = 0; n < LANES; n++) begin
+      hits = 0;
+      for (int e = 0; e < CAPTURE_RING && e < capture_count[n]; e++)
+        if (capture_word[n][e] === eq[48 * n +: 48]) begin
+          hits++;
+          lane_edge[n] = capture_edge[n][e];
+        end
+      if (hits != 1) begin
+        fail($sformatf("eq_data at edge %0d: lane %0d part equals %0d of the last %0d words captured at its pins",
+                       c, n, hits, CAPTURE_RING));
+        return;
+      end
+    end
+    if (lane_edge[1] != lane_edge[0] || lane_edge[2] != lane_edge[0] || lane_edge[3] != lane_edge[0]) begin
+      fail($sformatf("eq_data at edge %0d holds the words of lane edges %0d %0d %0d %0d",
+                     c, lane_edge[0], lane_edge[1], lane_edge[2], lane_edge[3]));
+      return;
+    end
+    latency = c - lane_edge[0];
+    if (latency < trial_latency_min) trial_latency_min = latency;
+    if (latency > trial_latency_max) trial_latency_max = latency;
+    trial_measured++;
   endfunction
 
   // APB master: one transfer, driven at the falling edge and sampled just
@@ -512,6 +564,8 @@ class bench_base;
     latency_min = NEVER;
     latency_max = -1;
     latency_count = 0;
+    trial_words = 0;
+    foreach (capture_count[n]) capture_count[n] = 0;
     counting = 0;
     exact_slots = 0;
     apb_busy = 0;

@@ -12,6 +12,8 @@ package belukha_bench_pkg;
   localparam int CYCLE_RING    = 1 << 10;
   localparam int CHANGE_MARGIN = 6;
   localparam int PRINT_LIMIT   = 12;
+  localparam int CAPTURE_RING  = 32;
+  localparam int LATENCY_BOUND = 10;
 
   typedef enum int {TX_RANDOM, TX_HOLD, TX_PATTERN, TX_PERIODIC} tx_mode_t;
   typedef enum int {RX_CHANNEL, RX_PERIODIC} rx_mode_t;

@@ -149,6 +149,7 @@ module belukha_tb;
       end
       wait_until(rise);
       lane_clk[lane] = 1;
+      bench.lane_capture(lane, edge_index, lane_data[lane]);
       last_rise = rise;
     end
   endtask

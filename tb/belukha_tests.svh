@@ -328,6 +328,7 @@ class bench_tests extends bench_base;
     };
     int status;
     int strobe;
+    int trials;
 
     stim.frame_max = 24;
     channel_background(20.0, 6.0);
@@ -369,6 +370,98 @@ class bench_tests extends bench_base;
     lane_status_check();
     reg_expect(REG_CTRL, 0);
     if (latency_count < 11) fail($sformatf("latency measured %0d times", latency_count));
+    if ($value$plusargs("trials=%d", trials)) lane_trials(trials);
+  endtask
+
+  // Lane offset of a trial. One lane in four sits at an end of the marker
+  // window, where a capture is closest to the strobe edge or to the next
+  // frame's read.
+  function real trial_lane_offset();
+    case ($urandom_range(7, 0))
+      0:       return 0.0;
+      1:       return 2.999;
+      default: return random_lane_offset();
+    endcase
+  endfunction
+
+  // Latency from the lane pins after core and APB resets of minimum length,
+  // each with new lane phases and skews, over 64 words of every trial
+  task lane_trials(int trials);
+    int  expected = LATENCY;
+    int  latency;
+    int  lowest = NEVER;
+    int  highest = -1;
+    int  measured = 0;
+    real offset_min = 3.0;
+    real offset_max = 0.0;
+    real skew_max = 0.0;
+    real earliest;
+    real latest;
+    real apb_start;
+
+    if ($value$plusargs("latency_expect=%d", expected))
+      $display("lanes: latency expected to be %0d cycles", expected);
+    for (int trial = 1; trial <= trials; trial++) begin
+      wait_cycles($urandom_range(40, 10));
+      #(period * real'($urandom_range(999, 0)) / 1000.0);
+      apb_start = real'($urandom_range(160, 0)) / 10.0;
+      fork
+        core_reset_pulse(CORE_RESET_MIN);
+        begin
+          wait_cycles($urandom_range(6, 1));
+          for (int n = 0; n < LANES; n++) lane_offset[n] = trial_lane_offset();
+        end
+        begin
+          #(apb_start);
+          apb_reset_for(APB_RESET_MIN * apb_period);
+        end
+      join
+
+      trial_measured = 0;
+      trial_latency_min = NEVER;
+      trial_latency_max = -1;
+      trial_words = 64;
+      wait_aligned();
+      wait_cycles(66);
+      trial_words = 0;
+      lane_status_check();
+
+      earliest = lane_offset[0];
+      latest = lane_offset[0];
+      for (int n = 1; n < LANES; n++) begin
+        if (lane_offset[n] < earliest) earliest = lane_offset[n];
+        if (lane_offset[n] > latest) latest = lane_offset[n];
+      end
+      if (earliest < offset_min) offset_min = earliest;
+      if (latest > offset_max) offset_max = latest;
+      if (latest - earliest > skew_max) skew_max = latest - earliest;
+      if (trial_measured == 0) begin
+        $display("LATENCY trial %0d phases %0.3f %0.3f %0.3f %0.3f no word", trial,
+                 lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3]);
+        fail($sformatf("trial %0d found no word to measure", trial));
+        continue;
+      end
+      latency = trial_latency_max;
+      $display("LATENCY trial %0d phases %0.3f %0.3f %0.3f %0.3f latency %0d", trial,
+               lane_offset[0], lane_offset[1], lane_offset[2], lane_offset[3], latency);
+      if (trial_latency_min != trial_latency_max)
+        fail($sformatf("trial %0d: latency from %0d to %0d cycles over %0d words", trial,
+                       trial_latency_min, trial_latency_max, trial_measured));
+      if (latency != expected) fail($sformatf("trial %0d: latency %0d cycles, expected %0d", trial, latency, expected));
+      if (latency > LATENCY_BOUND) fail($sformatf("trial %0d: latency %0d cycles, above %0d", trial, latency, LATENCY_BOUND));
+      if (trial_latency_min < lowest) lowest = trial_latency_min;
+      if (latency > highest) highest = latency;
+      measured++;
+    end
+
+    $display("lanes: %0d trials, lane offsets %0.3f to %0.3f cycles, lane-to-lane skew up to %0.3f cycles",
+             trials, offset_min, offset_max, skew_max);
+    if (measured == 0) return;
+    if (lowest != highest) fail($sformatf("latency differs between trials: %0d to %0d cycles", lowest, highest));
+    $display("FIGURE latency_min %0d", lowest);
+    $display("FIGURE latency_max %0d", highest);
+    $display("FIGURE latency_trials %0d", measured);
+    $display("FIGURE latency_cycles %0d", highest);
   endtask
 
   //----------------------------------------------------------------------------
