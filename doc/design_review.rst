@@ -1,15 +1,17 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had only the
-requirements and the plan and were asked to break it with worked cases. The
-table keeps each fault that was shown with a failing case, the fix that went
-into the specification, and the bench run (``tb/README.rst``) or flow run
-(``runs/``) that covers it. Status is that of sign-off run r07 (commit
-6521c28), whose bench check ran all twelve runs on the RTL.
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan and were asked to break it with worked cases. That
+review gave cases 1 to 11. Cases 12 to 14 were found later, while the design
+was under way, and were worked through the same way. The tables keep each
+fault that was shown with a failing case, the fix that went into the
+specification, and the bench run (*belukha_ec testbench*, Runs) or flow run
+(the run records in ``runs/``) that covers it. Status is that of sign-off run
+r07 (commit 6521c28), whose bench check ran all twelve runs on the RTL.
 
-First review
-------------
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ First review
      - high
      - No chain. The output row adds the four estimates in one stage, and the
        loop is four cycles for every slot. The specification states the
-       loop and its margin (g = 0.3 against 0.445).
+       loop and its margin.
      - bench ``adapt``, ``workload``
      - passes (r07)
    * - 3
@@ -119,8 +121,8 @@ First review
      - bench ``resets``
      - passes (r07)
 
-Second review
--------------
+Found during design
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +139,13 @@ Second review
        residual samples select the same entries, the loop gain rises to 1.2,
        and the four-cycle loop diverges.
      - high
-     - Updates skip invalid symbols, and skip whole cycles where samples a
+     - Updates come at every second edge, so each update sees the tables of
+       two updates before and the loop is stable below a gain of 1. An entry
+       that both samples select takes their mean error, which bounds the gain
+       at 0.6 for any pattern.
+       Updates skip invalid symbols, and skip whole updates where samples a
        and b select the same entry in two or three tables. The specification
-       states the gains.
+       states the gains and the departure from the requirements.
      - bench ``patterns``
      - passes (r07)
    * - 13
