@@ -4,6 +4,9 @@ foreach lib $::env(CORNER_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -14,6 +17,19 @@ set figures {}
 proc figure {name value limit} {
     upvar figures figures
     lappend figures [list $name $value $limit]
+}
+
+# Excerpt of the timer's reports behind the figures
+set excerpt [open $::env(OUTPUT_DIR)/excerpt_$corner.txt w]
+
+# The pin's early:late arrivals from the rising clock edge, as the timer reports them
+proc arrivals {excerpt pin} {
+    with_output_to_variable text [list report_arrival -digits 1 $pin]
+    foreach line [split $text \n] {
+        if {[string match {(* ^)*} [string trim $line]]} {
+            puts $excerpt [format "  %-52s %s" [get_full_name $pin] [string trim $line]]
+        }
+    }
 }
 
 # Sinks
@@ -82,9 +98,22 @@ puts $report [format "%-9s %7s %8s %8s %8s %8s %7s %10s" \
 foreach clock {core_clk rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk} {
     set latencies [dict create]
     set late 0.0
-    foreach pin [clock_pins $clock] {
+    set pins [clock_pins $clock]
+    foreach pin $pins {
         dict set latencies [get_full_name $pin] [latency $pin]
         set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+
+    # Every sink must be on this clock alone, and a lane clock's on its own lane.
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set on [lmap other [get_property $pin clocks] {get_name $other}]
+        if {$on ne [list $clock]} {
+            error "$clock: sink $name is clocked by [join $on {, }]"
+        }
+        if {[regexp {^rxl_clk(\d)$} $clock -> lane] && [string first "g_lane\[$lane\]." $name] != 0} {
+            error "$clock: sink $name is outside lane $lane"
+        }
     }
     set values [dict values $latencies]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -104,6 +133,11 @@ foreach clock {core_clk rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk} {
     }
     puts $report [format "%-9s %7d %8.1f %8.1f %8.1f %8.1f %7d %10.1f  %s" $clock [llength $values] \
         $low $mean $high [expr {$high - $low}] $ports $offset $worst]
+    set ranked [lsort -real -stride 2 -index 1 $latencies]
+    puts $excerpt [format "%s: %d sinks, latency %.1f to %.1f ps, midway between early and late" $clock \
+        [llength $values] $low $high]
+    arrivals $excerpt [get_pins [lindex $ranked 0]]
+    arrivals $excerpt [get_pins [lindex $ranked end-1]]
     set period [get_property [get_clocks $clock] period]
     if {$clock ne "apb_clk"} {
         figure skew_${clock}_$corner [expr {$high - $low}] 80
@@ -120,6 +154,7 @@ set report [open $::env(OUTPUT_DIR)/lanes_$corner.txt w]
 puts $report [format "%-5s %-6s %10s %10s %10s" lane side min_ps max_ps spread_ps]
 foreach lane {0 1 2 3} {
     set worst 0.0
+    set flops {}
     foreach side {max min} {
         set gaps {}
         foreach port [get_ports "rxl_data${lane}[*] rxl_marker$lane"] {
@@ -130,13 +165,38 @@ foreach lane {0 1 2 3} {
             set data_pin [lindex $loads 0]
             set flop [$data_pin instance]
             set clock_pin [get_pins -of_objects $flop -filter "is_register_clock == 1"]
+            set on [lmap other [get_property $clock_pin clocks] {get_name $other}]
+            if {$on ne [list rxl_clk$lane]} {
+                error "lane $lane: [get_name $port] is captured on [join $on {, }]"
+            }
+            lappend flops [get_full_name $flop]
             set clock_arrival [get_property $clock_pin arrival_${side}_rise]
-            lappend gaps [expr {[arrival $data_pin $side] - $clock_arrival}]
+            lappend gaps [list [expr {[arrival $data_pin $side] - $clock_arrival}] $data_pin $clock_pin]
         }
-        set low [tcl::mathfunc::min {*}$gaps]
-        set high [tcl::mathfunc::max {*}$gaps]
+        set gaps [lsort -real -index 0 $gaps]
+        set low [lindex $gaps 0 0]
+        set high [lindex $gaps end 0]
         puts $report [format "%-5d %-6s %10.1f %10.1f %10.1f" $lane $side $low $high [expr {$high - $low}]]
         set worst [expr {max($worst, $high - $low)}]
+        puts $excerpt [format "lane %d %s: data minus clock %.1f to %.1f ps over %d inputs" $lane $side \
+            $low $high [llength $gaps]]
+        foreach entry [list [lindex $gaps 0] [lindex $gaps end]] {
+            lassign $entry gap data_pin clock_pin
+            arrivals $excerpt $data_pin
+            arrivals $excerpt $clock_pin
+        }
+    }
+
+    # The spread must cover the 48 data flops and the marker flop of the lane's capture register,
+    # one for each input.
+    set flops [lsort -unique $flops]
+    set register [lmap cell [get_cells "g_lane\[$lane\].u_lane.capture_data* g_lane\[$lane\].u_lane.capture_marker*"] {
+        get_full_name $cell
+    }]
+    set outside [lmap flop $flops {expr {$flop in $register ? [continue] : $flop}}]
+    if {[llength $flops] != 49 || [llength $register] != 49 || [llength $outside]} {
+        error "lane $lane: the inputs reach [llength $flops] flops and the capture register has\
+            [llength $register], [llength $outside] of them outside it: [join $outside {, }]"
     }
     figure lane${lane}_spread_$corner $worst 60
 }
@@ -178,6 +238,8 @@ set core [$block getCoreArea]
 figure utilization_pct [expr {100.0 * $area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}] ""
 figure cells $cells ""
 figure slvt_share_pct [expr {100.0 * $slvt / $cells}] 35
+
+close $excerpt
 
 set out [open $::env(OUTPUT_DIR)/figures_$corner.txt w]
 foreach item $figures {

@@ -24,7 +24,7 @@ define views_ready
 		|| { echo "the views in $(VIEWS_DIR) are older than the final layout: make views first"; exit 1; }
 endef
 
-.PHONY: check-views check-views-bad
+.PHONY: check-views check-views-bad check-lanes-bad
 
 # Block timing in the model's terms, from the constraints that the model was written from
 $(HANDOFF_DIR)/block_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/model_paths.tcl $(FUNC_SDC)
@@ -72,3 +72,16 @@ check-views-bad: $(HANDOFF_DIR)/block_ss.txt
 	test $$(grep -c '^MISS' $(HANDOFF_DIR)/bad/model_ss.txt) -eq 1
 	grep -q '^MISS north: tx_valid setup rise: model' $(HANDOFF_DIR)/bad/model_ss.txt
 	@echo "the view checks found the moved pin and the changed arc"
+
+# The lane figures must stop when an input of lane 1 is captured outside its capture register,
+# and name the flop.
+check-lanes-bad: $(FINAL_DIR)/$(DESIGN).odb
+	rm -rf $(HANDOFF_DIR)/lanes_bad && mkdir -p $(HANDOFF_DIR)/lanes_bad
+	if INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ss CORNER_LIB_FILES="$(LIB_FILES)" \
+		SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ss.spef OUTPUT_DIR=$(HANDOFF_DIR)/lanes_bad \
+		CHECK_EDIT=tests/cases/lane_capture_fault.tcl \
+		$(call layout,scripts/clock_figures.tcl) > $(HANDOFF_DIR)/lanes_bad/log.txt 2>&1; then \
+		echo "the lane figures passed an input captured outside its register"; exit 1; fi
+	grep 'lane 1: the inputs reach' $(HANDOFF_DIR)/lanes_bad/log.txt
+	grep -q 'outside it: g_lane\[1\].u_lane.capture_valid' $(HANDOFF_DIR)/lanes_bad/log.txt
+	@echo "the lane figures found the input of lane 1 captured outside its register"
