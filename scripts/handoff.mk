@@ -1,4 +1,4 @@
-# Checks of the hand-off views against the final layout
+# Checks of the hand-off views and of the reset paths in mode shift, on the final layout
 
 HANDOFF_DIR := $(BUILD)/views_check
 
@@ -24,7 +24,7 @@ define views_ready
 		|| { echo "the views in $(VIEWS_DIR) are older than the final layout: make views first"; exit 1; }
 endef
 
-.PHONY: check-views check-views-bad check-lanes-bad
+.PHONY: check-views check-views-bad check-lanes-bad check-resets check-resets-bad
 
 # Block timing in the model's terms, from the constraints that the model was written from
 $(HANDOFF_DIR)/block_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib scripts/model_paths.tcl $(FUNC_SDC)
@@ -85,3 +85,32 @@ check-lanes-bad: $(FINAL_DIR)/$(DESIGN).odb
 	grep 'lane 1: the inputs reach' $(HANDOFF_DIR)/lanes_bad/log.txt
 	grep -q 'outside it: g_lane\[1\].u_lane.capture_valid' $(HANDOFF_DIR)/lanes_bad/log.txt
 	@echo "the lane figures found the input of lane 1 captured outside its register"
+
+# Reset paths in mode shift at SS and FF
+define reset_paths
+	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$(1).spef SDC_FILE=$(2) \
+		CORNER_LIB_FILES="$(call corner_libs,$(1))" REPORT=$(3).txt \
+		$(call layout,scripts/reset_paths.tcl) > $(3).log 2>&1
+endef
+
+check-resets: check-resets-ss check-resets-ff
+
+check-resets-%: $(FINAL_DIR)/$(DESIGN).odb
+	mkdir -p $(HANDOFF_DIR)
+	$(call reset_paths,$*,$(SHIFT_SDC),$(HANDOFF_DIR)/resets_shift_$*) || failed=1; \
+		cat $(HANDOFF_DIR)/resets_shift_$*.txt || tail -n 20 $(HANDOFF_DIR)/resets_shift_$*.log; \
+		test -z "$$failed"
+
+# The check must fail in mode shift when the second stage of lane 2's reset synchronizer is
+# false-pathed for setup, and name that synchronizer alone.
+check-resets-bad: $(FINAL_DIR)/$(DESIGN).odb
+	rm -rf $(HANDOFF_DIR)/resets_bad && mkdir -p $(HANDOFF_DIR)/resets_bad
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/resets_bad/shift.sdc
+	echo 'set_false_path -setup -from [get_cells {g_lane[2].u_lane.u_lane_rst.stage2*}]' \
+		>> $(HANDOFF_DIR)/resets_bad/shift.sdc
+	if $(call reset_paths,ss,$(HANDOFF_DIR)/resets_bad/shift.sdc,$(HANDOFF_DIR)/resets_bad/resets); then \
+		echo "the reset check passed a false path from a synchronizer"; exit 1; fi
+	grep '^MISS' $(HANDOFF_DIR)/resets_bad/resets.txt | head -n 3
+	grep -q '^MISS g_lane\[2\].u_lane.u_lane_rst to .*: no setup path' $(HANDOFF_DIR)/resets_bad/resets.txt
+	! grep '^MISS' $(HANDOFF_DIR)/resets_bad/resets.txt | grep -v 'g_lane\[2\].u_lane.u_lane_rst to '
+	@echo "the reset check found the false path of lane 2"
