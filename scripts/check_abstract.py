@@ -268,7 +268,7 @@ def main():
 
     with open(args.report, "w") as report:
         report.write(f"LEF {args.lef}\nDEF {args.def_file}\n")
-        report.write(f"pins {len(lef['pins'])} in the LEF, {len(design['pins'])} in the DEF, by layer "
+        report.write(f"pins {len(lef['pins'])} in the LEF, {len(design['pins'])} in the DEF, shapes by layer "
                      + ", ".join(f"{layer} {count}" for layer, count in sorted(layers_used.items())) + "\n")
         report.write(f"size {width} x {height} um\n")
         report.write("obstructions " + ", ".join(sorted({shape[0] for shape in obstructions})) + "\n")
