@@ -1,0 +1,376 @@
+Integrating belukha_ec
+======================
+
+belukha_ec is a hard block of 263.358 x 166.32 um (43,801.7 um2) in ASAP7,
+and the DSP places four of them, one per fiber. It brings its own clock
+trees, scan chains and power grid up to M7. Samples come in on the west edge
+and leave on the east edge, where the equalizer abuts. The outline has been
+fixed since RTL freeze. Pin positions and every figure marked with a run,
+such as r07, come from the current layout and will move when it is rebuilt.
+They are kept in the tables of the last section, *Figures of the current
+layout*.
+
+``make views`` writes the hand-off views into ``build/views``:
+
+=============== ==========================================================
+View            Files
+=============== ==========================================================
+abstract        ``belukha_ec.lef``
+layout          ``belukha_ec.gds``, with the SRAM macros as empty cells
+timing models   ``belukha_ec_ss.lib``, ``belukha_ec_ff.lib``
+netlist         ``belukha_ec.v``
+parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
+                extraction, as the kit has one set of RC rules)
+constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
+=============== ==========================================================
+
+Outline and pins
+----------------
+
+========= =================================================== ===== ===========================================
+Edge      Ports                                               Layer Order
+========= =================================================== ===== ===========================================
+West      ``rxl_clkN``, ``rxl_dataN``, ``rxl_markerN``        M4    four lanes over a quarter of the edge each,
+                                                                    lane 0 northmost. Within a lane, north to
+                                                                    south: marker, data 47 to 24, clock, data
+                                                                    23 to 0
+North     ``core_clk``, ``tx_data``, ``tx_valid``,            M5    ``core_clk`` at the centre of the edge
+          ``frame_strobe``, ``core_rst_n``
+East      ``eq_data``, ``eq_valid``                           M4    facing the equalizer
+South     ``apb_*`` (``apb_clk`` and ``apb_rst_n`` among      M5    \-
+          them), ``scan_in``, ``scan_out``, ``scan_en``,
+          ``scan_mode``
+========= =================================================== ===== ===========================================
+
+Every pin is a 0.024 x 0.084 um shape at the die edge. Coordinates here
+count from the block's lower left corner. Each lane clock enters among its
+own 49 pins, so a lane's clock and data can be routed to the block as one
+bus.
+
+Supplies and the top's grid
+---------------------------
+
+======= ================================ ===== ===============================================
+Net     Pins                             Layer Position (um)
+======= ================================ ===== ===============================================
+``VSS`` 16 vertical straps, 0.544 um     M7    x = 3.888 + 16.2 k to 4.432 + 16.2 k, k = 0..15,
+                                               y = 2.151 to 164.169
+``VDD`` 16 vertical straps, 0.544 um     M7    x = 11.988 + 16.2 k to 12.532 + 16.2 k,
+                                               k = 0..15, y = 2.151 to 164.169
+======= ================================ ===== ===============================================
+
+The straps follow from the core, which is fixed with the outline, so they do
+not move with the layout. The block leaves M8 and M9 empty for the top's
+grid. The top must run M8 straps of both nets across the block and drop
+M7-M8 vias onto every strap of its net, with M9 above. Inside, the straps
+feed M5 and M6 straps at a 5.4 um pitch and the M1 and M2 rails of the rows,
+and the macros' M4 rails meet the M5 straps. At the power of the workload
+run (127.5 mW at 0.7 V, r07) the block draws about 182 mA on each net, about
+11 mA a strap.
+
+Layers
+------
+
+========== ================================================================ =====================
+Layer      Use in the block                                                 Open to the top
+========== ================================================================ =====================
+M1         rails and the cells' own pins                                    no
+M2, M3     signals (M2 also rails)                                          no
+M4         signals, clocks, west and east pins, the macros' pins and rails  no
+M5, M6     signals, clocks, supply straps at 5.4 um                         no
+M7         signals, clocks, the supply pins                                 no
+M8, M9     nothing                                                          grid and routing
+========== ================================================================ =====================
+
+The abstract obstructs M1 to M7 and the LVT and SLVT implant layers over
+the whole outline.
+
+Clocks
+------
+
+============== =============== ============================================== ===========================================
+Clock          Period, func    Tree                                           The top must
+               and shift
+============== =============== ============================================== ===========================================
+``core_clk``   0.9035 ns,      from the north centre over the whole core,     clock the registers that drive the north
+               10 ns           the macros on the register tree                inputs and take the east outputs at the
+                                                                              block's mean register arrival
+``rxl_clkN``   0.9035 ns,      from its lane's pins over that lane's capture  bring clock and data to the pins inside the
+               10 ns           column and elastic buffer                      lane window (below), with no latency to
+                                                                              match
+``apb_clk``    8 ns, 10 ns     a small tree under the bridge at the south     keep its paths within the 4 ns budgets
+                               edge
+============== =============== ============================================== ===========================================
+
+The budgets of the north and east ports count from the register that lies
+nearest the block's mean ``core_clk`` arrival, not from the pin. A register
+of the top whose clock arrives that long after the block's ``core_clk`` pin
+(231.2 ps at SS and 138.7 ps at FF in r07) sees the budgets below as they
+stand. An earlier or later top clock moves slack between setup and hold of
+the interface. The Liberty views carry the block's clock latency as clock tree
+path arcs, and the SDC views name the reference register, so the top's
+timing sees both. Insertion delay and the mean arrival of every clock at SS
+and FF are in the figures below.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 13 13 12 8
+
+   * - Ports
+     - Counted from
+     - Input, min / max (ps)
+     - Output, min / max (ps)
+     - Modes
+     - Load (fF)
+   * - ``rxl_dataN``, ``rxl_markerN``
+     - rising ``rxl_clkN`` at its pin
+     - 320 / 583.5
+     - \-
+     - func, shift
+     - 4
+   * - ``tx_data``, ``tx_valid``, ``frame_strobe``
+     - ``core_clk`` at the mean register arrival
+     - 0 / 400
+     - \-
+     - func, shift
+     - 4
+   * - ``eq_data``, ``eq_valid``
+     - ``core_clk`` at the mean register arrival
+     - \-
+     - 0 / 360
+     - func, shift
+     - 4
+   * - ``apb_*``
+     - ``apb_clk`` at the mean register arrival
+     - 0 / 4,000
+     - 0 / 4,000
+     - func, shift
+     - 10
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock at its mean register arrival
+     - 0 / 2,500
+     - 0 / 2,500
+     - shift
+     - 10
+   * - ``scan_in``, ``scan_out``
+     - \-
+     - held 0
+     - not timed
+     - func
+     - 10
+   * - ``core_rst_n``, ``apb_rst_n``
+     - asynchronous
+     - \-
+     - \-
+     - func, shift
+     - 4
+   * - ``scan_en``, ``scan_mode``
+     - static
+     - \-
+     - \-
+     - func, shift
+     - 4
+
+Every input is assumed driven by a ``BUFx4_ASAP7_75t_L``. The budgets are
+the same in both modes, with every clock at 10 ns in ``shift``. An input
+delay is the time from the clock edge to the data at the pin, so the top has
+400 ps from its own edge to the north pins. An output delay is the time the
+top needs from the pin to its capturing edge, so the equalizer gets 360 ps
+with its setup time. Minimum delays of 0 mean that the top's data must not
+change at an input before the reference edge, and that the equalizer's hold
+requirement must be covered by its own path delay.
+
+The lanes are source-synchronous. Each bit is launched on the falling edge
+of its lane clock and must be valid from 320 ps before to 320 ps after the
+rising edge, at the block's pins. Any skew between a lane's clock and its
+data in the top's routing comes out of that window. Lanes may lie up to two
+cycles apart. Inside the block the data and clock delays of a lane are
+balanced to a few ps (figures below).
+
+The reset pins are asynchronous. Inside, each reaches its synchronizers
+within 900 ps.
+
+Resets
+------
+
+============== ======================================= ==================== =====================================================
+Pin            Resets                                  Minimum assertion    After release
+============== ======================================= ==================== =====================================================
+``core_rst_n`` ``core_clk``, every ``rxl_clkN`` and    48 ``core_clk``      lanes align at the second frame strobe (the third
+               the bridge's view of the core           cycles (43.4 ns)     when the first comes within about two cycles of the
+                                                                            release, rarely the first), and the profile macros
+                                                                            clear for 256 cycles
+``apb_rst_n``  ``apb_clk``, the APB bridge only        4 ``apb_clk``        the bridge ignores ``apb_sel`` for two more
+                                                       cycles (32 ns)       ``apb_clk`` cycles
+============== ======================================= ==================== =====================================================
+
+Both pins are active low, and every clock must run while either is
+asserted, because every register resets synchronously from its domain's
+two-stage synchronizer. The two resets need no order. Either can be
+asserted or released first, or both together, and the bench run ``resets``
+covers all three. A core reset drops ``eq_valid`` at the third or fourth
+``core_clk`` edge after the pin falls. While the core is in reset the bridge
+ends every APB access at once with ``apb_slverr``.
+
+Latency and the frame strobe
+----------------------------
+
+Samples reach the east output register 8 ``core_clk`` cycles after they
+reach the lane pins, after every reset and at every lane phase. Counted from
+the ``core_clk`` edge s that samples ``frame_strobe`` high, the marker word
+is on ``eq_data`` after edge s + 8. This holds when the top keeps to the
+following:
+
+- ``frame_strobe`` is high for one ``core_clk`` cycle at the start of every
+  frame, and frames are at least 16 cycles long.
+- Every strobe comes with a marker word on every lane.
+- Each lane's marker word reaches the pins (the rising lane clock edge that
+  captures it) no earlier than edge s and less than three ``core_clk``
+  cycles later.
+
+A lane that misses its marker sets its sticky ``STATUS.align_error`` bit.
+The transmit tap sets the origin of the lags. A symbol of ``tx_data`` and a
+sample meet at lag L when the sample's index is the symbol's index plus
+192 + L (*belukha_ec specification*, History and the lag timeline). A cycle of
+extra delay on ``tx_data`` against the lanes therefore moves every echo 24
+lags shorter, so the tap's pipeline in the top must be fixed.
+
+Scan
+----
+
+============================== =================================== ============================
+Pins                           Shift                               Function
+============================== =================================== ============================
+``scan_en``                    1                                   0
+``scan_mode``                  1                                   0
+``core_rst_n``, ``apb_rst_n``  1 (released)                        functional
+``scan_in[19:0]``              chain inputs                        held 0
+``scan_out[19:0]``             chain outputs                       last flop of each chain, not
+                                                                   timed
+all six clocks                 one 10 ns (100 MHz) shift clock     functional
+============================== =================================== ============================
+
+There are 20 chains, stitched by location, none crossing a clock domain:
+chains 0 to 3 on ``rxl_clk0`` to ``rxl_clk3``, chain 4 on ``apb_clk`` and
+chains 5 to 19 on ``core_clk``. Their lengths are in the figures below. The
+kit's scan flop has only a ``QN`` output, so a chain of odd length gives its
+input back inverted. ``scan_en`` opens every clock gate. ``scan_mode`` is
+not read inside the block and is there for the chip's test controller. The
+reset synchronizer stages sit on the chains, so a pattern sets each
+domain's reset like any other register, and there is no reset bypass. The
+macros are on no chain.
+
+SRAM macros and power
+---------------------
+
+The eight ``fakeram_256x128`` macros (five history copies, three profile
+stores) come from the kit as a LEF, a Liberty view at typical only and no
+layout. Timing at SS and FF uses the typical view with the macros' own
+delays derated by 10% either way, so every path through a macro is an
+estimate. The GDS holds the macros as empty cells, and DRC and LVS took them
+as their LEF pins. The real SRAM's layout, timing and power must replace
+them in the top.
+
+The specification assumes 6 mW in each macro. Sign-off adds it to the
+model's own figure, 3.1 to 3.3 mW each on the workload run, so the power and
+IR figures carry about 9.2 mW a macro (73.4 mW of the 127.5 mW, r07).
+
+IR drop
+-------
+
+The static drop is 2.07% (14.5 mV) on ``VSS`` and 1.89% (13.2 mV) on
+``VDD`` (r07), against a limit of 3% a rail. It was computed at TT and
+0.7 V with the power of the bench's workload run, and with each net held
+ideal along its 16 M7 strap pins. The drop in the top's M8 and M9 grid and
+its vias onto the straps is not in it and adds to it. The worst point lies
+at the north edge in the column of slots 2 and 3, between two macros (r07).
+
+Not checked
+-----------
+
+- Sign-off's own comparison of the RTL with the final netlist could not run
+  on this design (out of memory). Our equivalence job proves the final
+  netlist equal to the RTL instead.
+- The SRAM macros' timing, power and layout (above).
+- DRC ran on 92 of the die's 459 windows, and 58,840 markers in 13 rules
+  that stock blocks break too were not judged (r07). The kit has no antenna rules
+  and no LVS deck, so LVS traced metal to the cells' pins without extracting
+  devices.
+- Dynamic IR drop, electromigration limits and the top's grid.
+- Glitch power, because the activity comes from a simulation without cell
+  delays.
+- SS and FF parasitics come from one extraction.
+- Crossings in mode ``shift``. Sign-off searched mode ``func`` only.
+- Test patterns and fault coverage. Only the shift of every chain was
+  simulated.
+- The block's timing inside the DSP, with the top's clock tree, drivers and
+  wires.
+- The marker window, the frame length and the lane skew are assumptions that
+  the testbench holds. The top must keep them.
+
+Figures of the current layout
+-----------------------------
+
+These tables change with every layout. Each names the run that made it.
+
+Pins (r07), in um from the lower left corner:
+
+========= ===================================================================
+Edge      Positions
+========= ===================================================================
+West      lane N spans y = 166.32 - 41.58 (N + 1) to 166.32 - 41.58 N at a
+          0.849 pitch, with ``rxl_clk0`` to ``rxl_clk3`` at y = 145.10,
+          103.54, 61.92 and 20.35
+North     ``core_rst_n`` at x = 77.09, ``frame_strobe`` at 86.40,
+          ``core_clk`` at 131.66, ``tx_data`` over 208.32 to 219.38,
+          ``tx_valid`` at 221.95
+East      ``eq_data`` and ``eq_valid`` over y = 35.71 to 121.94
+South     ``apb_*`` over x = 159.94 to 201.24, except ``apb_prot`` at 0.77
+          to 0.98. ``scan_in`` and ``scan_out`` over 2.16 to 225.53,
+          ``scan_en`` at 100.03, ``scan_mode`` at 2.98
+========= ===================================================================
+
+Clocks (r07, ps). Insertion is the latest arrival at any register with the
+late derate. The mean is taken over the registers, each at the midpoint of
+its early and late arrival.
+
+============== ====== ================= ============= ==============
+Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
+============== ====== ================= ============= ==============
+``core_clk``   10,724 262.6 / 161.1     231.2 / 138.7 23.8 / 21.0
+``rxl_clk0``   448    157.8 / 95.8      142.5 / 85.2  6.4 / 6.6
+``rxl_clk1``   448    138.5 / 81.6      124.0 / 73.3  5.7 / 5.4
+``rxl_clk2``   448    138.4 / 82.0      124.0 / 73.2  4.8 / 4.2
+``rxl_clk3``   448    138.3 / 83.4      125.3 / 74.7  2.8 / 4.5
+``apb_clk``    94     \-                92.9 / 52.7   2.4 / 2.4
+============== ====== ================= ============= ==============
+
+Port registers lie at most 11.0 ps (SS) from their clock's mean arrival, and
+a lane's data-minus-clock delay spreads over at most 3.0 ps (r07).
+
+Scan chains (r07):
+
+============== ================ ================ ===========================
+Chains         Clock            Flops per chain  Output
+============== ================ ================ ===========================
+0 to 3         ``rxl_clkN``     448              as shifted in
+4              ``apb_clk``      94               as shifted in
+5 to 18        ``core_clk``     715              inverted
+19             ``core_clk``     714              as shifted in
+============== ================ ================ ===========================
+
+Timing, power and IR drop (r07):
+
+============================================ ===============================
+Figure                                       Value
+============================================ ===============================
+setup slack, worst (SS, ``func``)            +31.8 ps
+hold slack, worst (FF)                       +4.9 ps
+power, workload run (TT)                     127.5 mW, macros 73.4 mW
+static IR drop, ``VSS`` / ``VDD``            2.07% / 1.89%
+cells placed                                 90,001
+utilization                                  59.5%
+============================================ ===============================
