@@ -64,9 +64,8 @@ not move with the layout. The block leaves M8 and M9 empty for the top's
 grid. The top must run M8 straps of both nets across the block and drop
 M7-M8 vias onto every strap of its net, with M9 above. Inside, the straps
 feed M5 and M6 straps at a 5.4 um pitch and the M1 and M2 rails of the rows,
-and the macros' M4 rails meet the M5 straps. At the power of the workload
-run (127.5 mW at 0.7 V, r07) the block draws about 182 mA on each net, about
-11 mA a strap.
+and the macros' M4 rails meet the M5 straps. The current that the top's grid
+must carry is in the figures below.
 
 Layers
 ------
@@ -105,8 +104,8 @@ Clock          Period, func    Tree                                           Th
 The budgets of the north and east ports count from the register that lies
 nearest the block's mean ``core_clk`` arrival, not from the pin. A register
 of the top whose clock arrives that long after the block's ``core_clk`` pin
-(231.2 ps at SS and 138.7 ps at FF in r07) sees the budgets below as they
-stand. An earlier or later top clock moves slack between setup and hold of
+(the mean in the clock figures below) sees the budgets below as they stand.
+An earlier or later top clock moves slack between setup and hold of
 the interface. The Liberty views carry the block's clock latency as clock tree
 path arcs, and the SDC views name the reference register, so the top's
 timing sees both. Insertion delay and the mean arrival of every clock at SS
@@ -275,18 +274,16 @@ as their LEF pins. The real SRAM's layout, timing and power must replace
 them in the top.
 
 The specification assumes 6 mW in each macro. Sign-off adds it to the
-model's own figure, 3.1 to 3.3 mW each on the workload run, so the power and
-IR figures carry about 9.2 mW a macro (73.4 mW of the 127.5 mW, r07).
+model's own power on the workload run, and the power and IR figures below
+carry the sum.
 
 IR drop
 -------
 
-The static drop is 2.07% (14.5 mV) on ``VSS`` and 1.89% (13.2 mV) on
-``VDD`` (r07), against a limit of 3% a rail. It was computed at TT and
-0.7 V with the power of the bench's workload run, and with each net held
+The static drop (figures below) is held to 3% a rail. It is computed at TT
+and 0.7 V with the power of the bench's workload run, and with each net held
 ideal along its 16 M7 strap pins. The drop in the top's M8 and M9 grid and
-its vias onto the straps is not in it and adds to it. The worst point lies
-at the north edge in the column of slots 2 and 3, between two macros (r07).
+its vias onto the straps is not in it and adds to it.
 
 Not checked
 -----------
@@ -295,10 +292,10 @@ Not checked
   on this design (out of memory). Our equivalence job proves the final
   netlist equal to the RTL instead.
 - The SRAM macros' timing, power and layout (above).
-- DRC ran on 92 of the die's 459 windows, and 58,840 markers in 13 rules
-  that stock blocks break too were not judged (r07). The kit has no antenna rules
-  and no LVS deck, so LVS traced metal to the cells' pins without extracting
-  devices.
+- DRC ran on part of the die's windows, and markers in rules that stock
+  blocks break too were not judged (figures below). The kit has no antenna
+  rules and no LVS deck, so LVS traced metal to the cells' pins without
+  extracting devices.
 - Dynamic IR drop, electromigration limits and the top's grid.
 - Glitch power, because the activity comes from a simulation without cell
   delays.
@@ -362,15 +359,22 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Timing, power and IR drop (r07):
+Sign-off (r07):
 
-============================================ ===============================
+============================================ =====================================
 Figure                                       Value
-============================================ ===============================
+============================================ =====================================
 setup slack, worst (SS, ``func``)            +31.8 ps
 hold slack, worst (FF)                       +4.9 ps
-power, workload run (TT)                     127.5 mW, macros 73.4 mW
-static IR drop, ``VSS`` / ``VDD``            2.07% / 1.89%
+power, workload run (TT)                     127.5 mW
+power of each macro, model and 6 mW          9.1 to 9.3 mW (model 3.1 to 3.3 mW),
+                                             73.4 mW for the eight
+supply current at 0.7 V                      182 mA a net, about 11 mA a strap
+static IR drop, ``VSS`` / ``VDD``            2.07% (14.5 mV) / 1.89% (13.2 mV)
+worst IR drop                                north edge, in the column of slots 2
+                                             and 3 between two macros
+DRC windows checked                          92 of 459
+DRC markers not judged                       58,840 in 13 rules
 cells placed                                 90,001
 utilization                                  59.5%
-============================================ ===============================
+============================================ =====================================
