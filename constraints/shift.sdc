@@ -14,7 +14,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Mode
 # Every flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# The reset pins drive their domains directly, past the synchronizers.
+# The tester holds scan_mode high in shift. Nothing reads it, so the reset pins reach their
+# domains through the synchronizers, as in func.
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
@@ -79,8 +80,9 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 # Resets
-# Both pins are asynchronous. Each takes an edge of its own clock so that its paths are timed,
-# and the bound under crossings replaces the check.
+# Both pins are asynchronous. core_rst_n takes core_clk and apb_rst_n takes apb_clk, so that
+# their paths are timed. core_rst_n also reaches the synchronizers of apb_clk and the lane
+# clocks, and the bound under crossings replaces every check.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 
@@ -130,7 +132,8 @@ set_false_path -hold -from $answer_fields -to [get_clocks apb_clk]
 
 # Asynchronous resets
 set reset_pins [get_ports {core_rst_n apb_rst_n}]
-# A reset edge must reach its synchronizers within a period of the fastest clock they run on.
+# A reset edge must reach its synchronizers within the 900 ps of func, although every clock
+# shifts at 10 ns here.
 set_max_delay 900 -ignore_clock_latency -from $reset_pins
-# Assertion is asynchronous and release passes two synchronizer stages, so there is no hold check.
+# Both edges pass two synchronizer stages, so there is no hold check.
 set_false_path -hold -from $reset_pins
