@@ -469,18 +469,17 @@ module canceller_slot
     end
   end
 
-  // APB read of an entry
-  logic [TAPS*LEVELS*ENTRY_W-1:0] entries_flat;
-
+  // APB read of an entry, zero past the last one
   always_comb begin
+    table_rd_value = '0;
     for (int t = 0; t < TAPS; t++) begin
       for (int v = 0; v < LEVELS; v++) begin
-        entries_flat[(LEVELS*t + v)*ENTRY_W +: ENTRY_W] = entry[t][v];
+        if (table_index == 4'(LEVELS * t + v)) begin
+          table_rd_value = entry[t][v];
+        end
       end
     end
   end
-
-  assign table_rd_value = ENTRY_W'(entries_flat >> (ENTRY_W * int'(table_index)));
 
   // Early/late tracking
   // Sums run over 2^(6 + track_log2) counted words. At the end of a window
@@ -505,9 +504,16 @@ module canceller_slot
 
   assign tracking        = in_use && track_en;
   assign track_count_now = tracking && counting;
-  assign track_last      = 15'((1 << (6 + ((track_log2 > 4'd9) ? 9 : int'(track_log2)))) - 1);
   assign window_end      = track_count_now && track_count >= track_last;
   assign threshold       = DIFF_W'({track_thr, 8'd0});
+
+  // The last count of a window, 2^(6 + min(track_log2, 9)) - 1
+  always_comb begin
+    track_last = 15'h003F;
+    for (int i = 0; i < 9; i++) begin
+      track_last[6 + i] = track_log2 > 4'(i);
+    end
+  end
 
   clock_gate u_track_gate (
     .clk     (clk),

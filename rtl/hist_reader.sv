@@ -45,6 +45,7 @@ module hist_reader #(
   localparam int HOLD_BASE   = 118 - WIDTH;
   localparam int ANCHOR_BASE = 71 - WIDTH;
   localparam int SPAN        = 16 * 15 + 2 * SELECT;
+  localparam int SPAN_W      = $clog2(SPAN);
 
   // The young end of the writer's words is enough down to lag 0
   /* verilator lint_off UNUSEDSIGNAL */
@@ -55,18 +56,22 @@ module hist_reader #(
   // Lag pipeline
   // The anchor depth max(0, (lag - ANCHOR_BASE) / 48) takes two edges, a
   // division by 16 and then by 3. The young test uses the lag of the same
-  // edge, so that the two agree.
+  // edge, so that the two agree. We divide by 3 as a product with
+  // 683 / 2^11, which is exact for every 10-bit value.
   logic [14:0] anchor_span;
   logic        anchor_below;
   logic [9:0]  anchor_blocks;
   logic [7:0]  anchor_depth;
+  logic [18:0] anchor_scaled;
 
-  assign anchor_span = {1'b0, lag} - 15'(ANCHOR_BASE);
+  assign anchor_span   = {1'b0, lag} - 15'(ANCHOR_BASE);
+  assign anchor_scaled = {anchor_blocks, 9'd0} + {2'd0, anchor_blocks, 7'd0} + {4'd0, anchor_blocks, 5'd0}
+                       + {6'd0, anchor_blocks, 3'd0} + {8'd0, anchor_blocks, 1'b0} + {9'd0, anchor_blocks};
 
   always_ff @(posedge clk) begin
     anchor_below  <= anchor_span[14];
     anchor_blocks <= 10'(anchor_span >> 4);
-    anchor_depth  <= anchor_below ? 8'd0 : 8'(anchor_blocks / 10'd3);
+    anchor_depth  <= anchor_below ? 8'd0 : 8'(anchor_scaled >> 11);
   end
 
   // Window control
@@ -137,7 +142,7 @@ module hist_reader #(
           pending        <= 1'b0;
           if (anchor_now) begin
             depth      <= anchor_depth;
-            hold_limit <= 14'(anchor_depth) * 14'd48 + 14'(HOLD_BASE);
+            hold_limit <= {1'b0, anchor_depth, 5'd0} + {2'd0, anchor_depth, 4'd0} + 14'(HOLD_BASE);
             fill       <= '0;
             rd_en      <= anchor_depth != 8'd0;
             rd_addr    <= hist_wr_addr + 8'd1 - anchor_depth;
@@ -209,8 +214,18 @@ module hist_reader #(
   assign window_symbols = {{(SPAN - 288){1'b0}}, window[2][95:0], window[1][95:0], window[0][95:0]};
   assign window_halves  = {window[2][97:96], window[1][97:96], window[0][97:96]};
   assign coarse         = select_low[6:3];
-  assign coarse_halves  = 3'(coarse / 4'd3);
-  assign coarse_mod     = 2'(coarse % 4'd3);
+
+  // Quotient and remainder by 3, from a table
+  always_comb begin
+    coarse_halves = '0;
+    coarse_mod    = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (coarse == 4'(c)) begin
+        coarse_halves = 3'(c / 3);
+        coarse_mod    = 2'(c % 3);
+      end
+    end
+  end
 
   logic [2*SELECT-1:0] stage_symbols;
   logic [HALVES-1:0]   stage_halves;
@@ -220,7 +235,7 @@ module hist_reader #(
   logic                stage_ok;
 
   always_ff @(posedge clk) begin
-    stage_symbols <= window_symbols[16*coarse +: 2*SELECT];
+    stage_symbols <= window_symbols[SPAN_W'({coarse, 4'd0}) +: 2*SELECT];
     stage_halves  <= HALVES'(window_halves >> coarse_halves);
     stage_fine    <= select_low[2:0];
     stage_mod     <= coarse_mod;
@@ -237,12 +252,32 @@ module hist_reader #(
 
   // Second selection stage: the fine offset and the lag step since the first
   // The step arrives late, so it picks last among three candidates, for the
-  // symbols and for their valid bits alike.
+  // symbols and for their valid bits alike. The valid bits are spread out to
+  // one per stage position first: position p belongs to half p / 24, and
+  // a position past the last half is invalid. The largest position read is
+  // 8 * 3 + 7 + WIDTH + 1.
+  localparam int LINE   = WIDTH + 33;
+  localparam int LINE_W = $clog2(LINE);
+  localparam int FINE_W = $clog2(2 * SELECT);
+
   logic [1:0]             lag_step;
   logic [2*(WIDTH+2)-1:0] fine_symbols;
+  logic [LINE-1:0]        stage_valid;
+  logic [WIDTH+1:0]       fine_valid;
 
   assign lag_step     = lag[1:0] - stage_lag;
-  assign fine_symbols = (2*(WIDTH+2))'(stage_symbols >> (2 * int'(stage_fine)));
+  assign fine_symbols = stage_symbols[FINE_W'({stage_fine, 1'b0}) +: 2*(WIDTH+2)];
+
+  always_comb begin
+    stage_valid = '0;
+    for (int p = 0; p < LINE; p++) begin
+      if (p / 24 < HALVES) begin
+        stage_valid[p] = stage_halves[p / 24];
+      end
+    end
+  end
+
+  assign fine_valid = stage_valid[LINE_W'({stage_mod, stage_fine}) +: WIDTH + 2];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < WIDTH; k++) begin
@@ -258,12 +293,10 @@ module hist_reader #(
       ready     <= 1'b0;
     end else begin
       for (int k = 0; k < WIDTH; k++) begin
-        logic [2:0] by_step;
-        for (int step = 0; step < 3; step++) begin
-          by_step[step] = 1'(stage_halves >> ((8 * int'(stage_mod) + int'(stage_fine) + step + WIDTH - 1 - k) / 24));
-        end
         sym_valid[k] <= stage_ok && !restart
-                     && ((lag_step == 2'd1) ? by_step[0] : (lag_step == 2'd3) ? by_step[2] : by_step[1]);
+                     && ((lag_step == 2'd1) ? fine_valid[WIDTH - 1 - k]
+                       : (lag_step == 2'd3) ? fine_valid[WIDTH + 1 - k]
+                       : fine_valid[WIDTH - k]);
       end
       ready <= stage_ok && !restart;
     end

@@ -268,10 +268,18 @@ module locator
   logic [15:0]         remaining;
   logic                complete;
   logic                started;
+  logic [15:0]         remaining_start;
 
   assign contribute        = tag_2 && residual_valid && !complete;
   assign first             = contribute && !started;
   assign last_contribution = contribute && (remaining == '0);
+
+  // 2^integration_log2 - 1, all ones from 16 on
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      remaining_start[i] = integration_log2 > 5'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,7 +287,7 @@ module locator
       complete  <= 1'b0;
       started   <= 1'b0;
     end else if (open_window) begin
-      remaining <= 16'((17'd1 << integration_log2) - 17'd1);
+      remaining <= remaining_start;
       complete  <= 1'b0;
       started   <= 1'b0;
     end else if (contribute) begin
@@ -458,17 +466,21 @@ module locator
     end
   end
 
+  // The mantissa is the three bits below the leading one
   function automatic logic [7:0] log_byte(input logic [ACC_W-1:0] value);
+    logic [ACC_W+2:0]   padded;
     logic [4:0]         lead;
     logic [2:0]         mantissa;
 
-    lead = '0;
+    padded   = {value, 3'b000};
+    lead     = '0;
+    mantissa = '0;
     for (int i = 0; i < ACC_W; i++) begin
       if (value[i]) begin
-        lead = 5'(i);
+        lead     = 5'(i);
+        mantissa = padded[i +: 3];
       end
     end
-    mantissa = 3'({value, 3'b000} >> lead);
     return (value == '0) ? 8'd0 : {lead + 5'd1, mantissa};
   endfunction
 

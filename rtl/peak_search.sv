@@ -50,8 +50,19 @@ module peak_search
   logic [PROFILE_ADDR_W-1:0] last_word;
   logic [8:0]                bin_threshold;
 
-  assign first_unit = first_window / 10'(UNIT_WINDOWS);
-  assign last_unit  = ((last_window < first_window) ? first_window : last_window) / 10'(UNIT_WINDOWS);
+  // unit * UNIT_WORDS as a sum of shifted copies
+  function automatic logic [PROFILE_ADDR_W-1:0] first_word_of(input logic [9:0] unit);
+    first_word_of = '0;
+    for (int b = 0; b < PROFILE_ADDR_W; b++) begin
+      if (UNIT_WORDS[b]) begin
+        first_word_of = first_word_of + PROFILE_ADDR_W'(unit << b);
+      end
+    end
+  endfunction
+
+  assign first_unit = PAIRED ? {1'b0, first_window[9:1]} : first_window;
+  assign last_unit  = (last_window < first_window) ? first_unit
+                    : PAIRED ? {1'b0, last_window[9:1]} : last_window;
 
   // Search control
   state_t                    state;
@@ -83,8 +94,8 @@ module peak_search
           if (start) begin
             state         <= PICK;
             slot          <= '0;
-            first_word    <= PROFILE_ADDR_W'(first_unit * 10'(UNIT_WORDS));
-            last_word     <= PROFILE_ADDR_W'((last_unit + 10'd1) * 10'(UNIT_WORDS) - 10'd1);
+            first_word    <= first_word_of(first_unit);
+            last_word     <= first_word_of(last_unit + 10'd1) - PROFILE_ADDR_W'(1);
             bin_threshold <= 9'(threshold) + {1'b0, window_log2, 3'b000};
           end
         end
@@ -276,7 +287,7 @@ module peak_search
   logic                      excluded;
   logic                      better;
 
-  assign value = word[8*index +: 8];
+  assign value = word[{index, 3'b000} +: 8];
   assign bin   = {word_addr, index};
 
   always_comb begin

@@ -256,7 +256,7 @@ module regfile
   assign slot_delay_word = {18'd0, slot_delay[index]};
   assign slot_stat_word  = {16'd0, slot_moves[index], 7'd0, slot_covered[index]};
   assign table_word      = {{(32 - ENTRY_W){slot_table_rd_value[index][ENTRY_W-1]}}, slot_table_rd_value[index]};
-  assign profile_word    = prof_rd_data[32*req_addr[3:2] +: 32];
+  assign profile_word    = prof_rd_data[{req_addr[3:2], 5'd0} +: 32];
 
   assign register_word = ({32{sel_id}}         & ID_VALUE)
                        | ({32{sel_ctrl}}       & ctrl_word)
