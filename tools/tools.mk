@@ -24,5 +24,8 @@ reference = gatesyn ref --top belukha_ec $(addprefix --lib ,$(LIB_FILES)) --remo
 equivalence = eqcheck --config $(1)
 equivalence_job = tools/equivalence.yaml
 
+# Equivalence message of a run that ended without a pass
+equivalence_not_verified = Found difference: NOT VERIFIED
+
 # Versions, for the record of a run
 tool_versions = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
