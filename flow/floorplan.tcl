@@ -14,22 +14,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Die
-# The core holds the netlist at 54% with the macros counted, as a 1.6:1 rectangle lying west to
-# east. Rows come in multiples of eight (2.16 um) and the margin is 2.16 um, so the core's north
-# edge lies on the 48 nm grid of M4 and the macros put there keep their pins on track.
-set design_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set utilization 0.54
-set aspect 1.6
-set site_width 0.054
-set row_height 0.27
+# The outline is fixed from RTL freeze on: the netlist of the freeze (22,661 um2 with the macros)
+# at 54% starting utilization, as a 1.6:1 rectangle lying west to east, gave 600 rows of 4,797
+# sites (259.04 x 162.00 um) and a 2.16 um margin, a die of 263.36 x 166.32 um. The row count is
+# a multiple of eight (2.16 um), so the core's north edge lies on the 48 nm grid of M4 and the
+# macros put there keep their pins on track. A new netlist changes the starting utilization,
+# which the floorplan check holds near 54%, and never the outline.
+set rows 600
+set sites 4797
 set margin 2.16
-set core_area [expr {$design_area / $utilization}]
-set rows [expr {8 * int(round(sqrt($core_area / $aspect) / $row_height / 8))}]
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks
@@ -40,7 +33,13 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 
-# The check of the floorplan reads the starting utilization back from the database.
+# Starting utilization
+# The check of the floorplan reads it back from the database.
+set design_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
 set start [expr {$design_area / ($core_width * $core_height)}]
 odb::dbDoubleProperty_create $block start_utilization $start
 puts [format "floorplan: design %.1f um2, core %.2f x %.2f um, %.1f%% used" \
@@ -124,9 +123,17 @@ foreach lane {0 1 2 3} {
 }
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
     -force_to_die_boundary
-set_io_pin_constraint -region top:* \
+
+# The transmit tap feeds the history writer, which stands in the column between hist2 and hist3,
+# so its pins go over that column and its wires come straight down it rather than along the
+# narrow margin above the macro row.
+set column_west [expr {[[[dict get $macros hist2] getBBox] xMax] / double($dbu) + 1}]
+set column_east [expr {[[[dict get $macros hist3] getBBox] xMin] / double($dbu) - 1}]
+set_io_pin_constraint -region top:[format %.2f $column_west]-[format %.2f $column_east] \
     -pin_names [lmap port [get_ports {tx_data[*] tx_valid frame_strobe core_rst_n}] {get_name $port}]
-set_io_pin_constraint -region right:* \
+
+# The equalizer's pins face the south band, where the slots and the output row are.
+set_io_pin_constraint -region right:2.16-[format %.2f [expr {$macro_y - 2}]] \
     -pin_names [lmap port [get_ports {eq_data[*] eq_valid}] {get_name $port}]
 set_io_pin_constraint -region bottom:* \
     -pin_names [lmap port [get_ports {apb_* scan_*}] {get_name $port}]

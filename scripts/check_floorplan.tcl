@@ -28,8 +28,15 @@ proc um {value} {
 }
 
 # Die and utilization
-# The core was sized for 54% with the macros counted, as a 1.6:1 rectangle lying west to east.
-# Scan flops, taps and repair add to that, up to 70% at placement.
+# The outline is fixed from RTL freeze on: a die of 263.358 x 166.320 um around a core of
+# 259.038 x 162.000 um, 1.6:1 and lying west to east. A new netlist may move the starting
+# utilization, with the macros counted, by up to two points from 54%. Scan flops, taps and
+# repair add to it, up to 70% at placement.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 263.358) > 0.0005 || abs($die_height - 166.320) > 0.0005} {
+    miss utilization [format "die %.3f x %.3f um, not the outline of 263.358 x 166.320 um" $die_width $die_height]
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -39,8 +46,9 @@ if {abs($aspect - 1.6) > 0.02} {
 set start [odb::dbDoubleProperty_find $block start_utilization]
 if {$start eq "NULL"} {
     miss utilization "the floorplan left no starting utilization"
-} elseif {abs([$start getValue] - 0.54) > 0.005} {
-    miss utilization [format "starting utilization %.1f%%, not 54%%" [expr {100 * [$start getValue]}]]
+} elseif {abs([$start getValue] - 0.54) > 0.02} {
+    miss utilization [format "starting utilization %.1f%%, not within two points of 54%%" \
+        [expr {100 * [$start getValue]}]]
 }
 set used 0.0
 foreach inst [$block getInsts] {
@@ -331,8 +339,9 @@ foreach net {VDD VSS} {
 }
 incr checked
 
-set report [list [format "utilization: start %.1f%%, placed %.1f%%, core %.2f x %.2f um" \
-    [expr {$start eq "NULL" ? 0 : 100 * [$start getValue]}] [expr {100 * $placed_utilization}] $core_width $core_height]]
+set report [list [format "utilization: start %.1f%%, placed %.1f%%, core %.2f x %.2f um, die %.3f x %.3f um" \
+    [expr {$start eq "NULL" ? 0 : 100 * [$start getValue]}] [expr {100 * $placed_utilization}] $core_width $core_height \
+    $die_width $die_height]]
 lappend report {*}$misses
 lappend report "$checked groups checked, [llength $misses] misses"
 puts [join $report \n]

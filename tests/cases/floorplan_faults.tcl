@@ -1,4 +1,4 @@
-# Faults for the floorplan check: a turned macro, a pin on the wrong edge, an open chain
+# Faults for the floorplan check: a turned macro, a pin on the wrong edge, an open chain, a wide die
 
 set block [ord::get_db_block]
 
@@ -26,3 +26,7 @@ $pin setPlacementStatus PLACED
 
 # Chain 5 without its scan output
 [$block findBTerm {scan_out[5]}] disconnect
+
+# A die one micron wider than the outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 1000}] [$die yMax]]
