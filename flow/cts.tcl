@@ -96,6 +96,10 @@ foreach macro $macros {
         -buffer_name macro_clock_$index -net_name macro_clock_$index
     incr index
 }
+
+# Scan chains by clock leaf
+set scan_step order
+source $::env(FLOW_DIR)/scan.tcl
 detailed_placement
 
 # Port budgets against the built trees

@@ -302,3 +302,198 @@ if {$scan_step eq "stitch"} {
     set branches [buffer_by_area $scan_en 48.0 scan_en_branch]
     puts "scan: scan_en tree of $branches branch and $leaves leaf buffers"
 }
+
+# The scan flop that a net feeds on SI, directly or through buffers
+proc scan_successor {net} {
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend found $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# The output port that a net reaches, directly or through buffers
+proc scan_port {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+if {$scan_step eq "order"} {
+    set block [ord::get_db_block]
+    set chain_count [llength [get_ports {scan_in[*]}]]
+
+    # Chains as stitched
+    # A chain ends where its last flop reaches scan_out, directly or through buffers.
+    set chains {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+        set chain {}
+        while {1} {
+            set next [scan_successor $net]
+            if {[llength $next] == 0 && [scan_port $net] eq "scan_out\[$index\]"} {
+                break
+            }
+            if {[llength $next] != 1} {
+                error "scan: chain $index has [llength $next] flops after [$net getName]"
+            }
+            lappend chain [lindex $next 0]
+            set net [[[lindex $next 0] findITerm QN] getNet]
+        }
+        lappend chains $chain
+    }
+
+    # New order
+    # Chains were stitched by place before the trees existed, and a link between flops on two
+    # leaves of a tree sees the skew and the derated part of both branches, so most links needed
+    # a hold buffer in shift at FF. Each chain now runs through one leaf net at a time: leaves in
+    # nearest-first order from the chain's first flop, and within a leaf each flop goes to the
+    # nearest one left. The first and last flops keep their places next to their scan pins, and a
+    # synchronizer's second stage still follows its first.
+    set report [open $::env(STAGE_DIR)/scan_chains.txt w]
+    puts $report [format "%-6s %-9s %6s %6s  %s" chain clock flops leaves "first .. last"]
+    set index 0
+    set crossings 0
+    foreach chain $chains {
+        set first [lindex $chain 0]
+        set last [lindex $chain end]
+        set seconds [dict create]
+        set leaves [dict create]
+        set last_first ""
+        set last_first_name ""
+        if {[regexp {_(sync|rst)\.stage2\$} [$last getName]]} {
+            set last_first_name [string map {.stage2$ .stage1$} [$last getName]]
+        }
+        foreach inst [lrange $chain 1 end-1] {
+            set name [$inst getName]
+            if {[regexp {_(sync|rst)\.stage2\$} $name]} {
+                dict set seconds $name $inst
+                continue
+            }
+            if {$name eq $last_first_name} {
+                set last_first $inst
+                continue
+            }
+            lassign [$inst getLocation] x y
+            dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst $x $y]
+        }
+
+        set order [list $first]
+        set second [string map {.stage1$ .stage2$} [$first getName]]
+        if {[dict exists $seconds $second]} {
+            lappend order [dict get $seconds $second]
+            dict unset seconds $second
+        }
+        lassign [$first getLocation] at_x at_y
+        set last_leaf [[$last findITerm CLK] getNet]
+        while {[dict size $leaves]} {
+            # Nearest leaf, the last flop's leaf kept for the end
+            set best ""
+            set distance inf
+            dict for {leaf members} $leaves {
+                if {$leaf eq $last_leaf && [dict size $leaves] > 1} {
+                    continue
+                }
+                foreach member $members {
+                    lassign $member inst x y
+                    set d [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                    if {$d < $distance} {
+                        set distance $d
+                        set best $leaf
+                    }
+                }
+            }
+            set members [dict get $leaves $best]
+            dict unset leaves $best
+            while {[llength $members]} {
+                set nearest 0
+                set distance inf
+                set position 0
+                foreach member $members {
+                    lassign $member inst x y
+                    set d [expr {abs($x - $at_x) + abs($y - $at_y)}]
+                    if {$d < $distance} {
+                        set distance $d
+                        set nearest $position
+                    }
+                    incr position
+                }
+                lassign [lindex $members $nearest] inst at_x at_y
+                set members [lreplace $members $nearest $nearest]
+                lappend order $inst
+                set second [string map {.stage1$ .stage2$} [$inst getName]]
+                if {[regexp {_(sync|rst)\.stage1\$} [$inst getName]] && [dict exists $seconds $second]} {
+                    lappend order [dict get $seconds $second]
+                    dict unset seconds $second
+                }
+            }
+        }
+        lappend order {*}[dict values $seconds]
+        if {$last_first ne ""} {
+            lappend order $last_first
+        }
+        lappend order $last
+        if {[llength $order] != [llength $chain]} {
+            error "scan: chain $index reordered to [llength $order] flops from [llength $chain]"
+        }
+
+        # Stitching
+        # The first flop keeps its input from the port's buffer. Buffers that fed only scan inputs
+        # go with the old links.
+        set previous [[$first findITerm SI] getNet]
+        set old_nets {}
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            lappend old_nets [$si getNet]
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        foreach net [lsort -unique $old_nets] {
+            if {[llength [$net getBTerms]] == 0} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    remove_unread $net
+                }
+            }
+        }
+
+        set leaf_count 0
+        set leaf ""
+        foreach inst $order {
+            if {[[$inst findITerm CLK] getNet] ne $leaf} {
+                set leaf [[$inst findITerm CLK] getNet]
+                incr leaf_count
+            }
+        }
+        incr crossings [expr {$leaf_count - 1}]
+        puts $report [format "%-6d %-9s %6d %6d  %s .. %s" $index [clock_root [[lindex $order 0] findITerm CLK]] \
+            [llength $order] $leaf_count [[lindex $order 0] getName] [[lindex $order end] getName]]
+        incr index
+    }
+    close $report
+    puts "scan: chains reordered by clock leaf, $crossings links between leaves"
+}

@@ -9,7 +9,7 @@ check signoff signoff run signoff/belukha_ec.toml --out "$out/belukha_ec"
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' "$out/signoff.log" || true
 check equivalence-final make equivalence EQUIVALENCE_NETLIST=build/final/belukha_ec.v \
     EQUIVALENCE_DIR=build/6_equivalence_final
-check scan-shift make scan-shift NETLIST=build/final/belukha_ec.v
+check scan-shift make scan-shift NETLIST=build/final/belukha_ec.v SCAN_CHAINS=build/7_cts/scan_chains.txt
 check reset-x make reset-x reset-x-bad
 
 echo "signoff: $passed passed, $failed failed"
