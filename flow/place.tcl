@@ -10,10 +10,87 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 set stage_dir $::env(STAGE_DIR)
 
+# Output row
+# The row's registers stay in the east strip below the macros, next to the equalizer's pins, so
+# that the sample path and the four slots' estimates meet there and not in the middle of the
+# south band, where they crossed the slots' own wiring. Other cells may share the strip.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set east 0
+set south [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set east [expr {max($east, [[$inst getBBox] xMax])}]
+        set south [expr {min($south, [[$inst getBBox] yMin])}]
+    }
+}
+set region [odb::dbRegion_create $block output_row]
+odb::dbBox_create $region [expr {$east + 2 * $dbu}] [$core yMin] [$core xMax] $south
+set group [odb::dbGroup_create $region output_row]
+foreach inst [$block getInsts] {
+    if {[string match {u_output_row.*} [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+puts "place: [llength [$group getInsts]] output row registers in the east strip"
+
+# Pin edges
+# Each macro's pins leave on M4 through the 3 um beside its pin edge. A soft blockage keeps
+# global placement out of that strip, where the pins' own wires take most of the tracks, and
+# leaves it to the buffers and registers that repair and legalization put at the pins.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set strip [odb::dbBlockage_create $block [expr {[$box xMin] - 3 * $dbu}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set strip [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + 3 * $dbu}] [$box yMax]]
+    }
+    $strip setSoft
+}
+
 # Global placement
-# The target density leaves the columns between the macros room for the buffers that their pins
-# will need for hold.
-global_placement -timing_driven -density 0.65
+# The slots' datapaths fill the south band, whose horizontal tracks run short first. A target
+# density of 0.5, under the 0.65 that the tool would take, spreads them into the east strip and
+# the columns between the macros, which also leaves those columns room for the hold buffers that
+# the macros' pins need.
+global_placement -timing_driven -density 0.5
+
+# Padding from the congestion map
+# A trial global route with the routing stage's layer settings finds the gcell edges over
+# capacity. Every cell within 10 um of one keeps two free sites on each side, and placement goes
+# on from where it stands, so that those areas thin out while the rest keeps its places.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $stage_dir/congestion_trial.rpt
+set edges {}
+if {[file exists $stage_dir/congestion_trial.rpt]} {
+    set file [open $stage_dir/congestion_trial.rpt]
+    set edges [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
+    close $file
+}
+set reach [expr {10 * $dbu}]
+set padded {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach {match x0 y0 x1 y1} $edges {
+        if {$x > $x0 * $dbu - $reach && $x < $x1 * $dbu + $reach &&
+            $y > $y0 * $dbu - $reach && $y < $y1 * $dbu + $reach} {
+            lappend padded [$inst getName]
+            break
+        }
+    }
+}
+puts "place: [expr {[llength $edges] / 5}] gcell edges over capacity, [llength $padded] cells padded"
+if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 2 -right 2
+    global_placement -incremental -timing_driven -density 0.5
+}
 write_db $stage_dir/global.odb
 
 # Scan chains, by the places just found
