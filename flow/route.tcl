@@ -9,26 +9,27 @@ set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 set stage_dir $::env(STAGE_DIR)
 
 # Layers
-# Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 stay free for the top's grid.
+# Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 stay free for the top's grid. The global
+# router keeps the platform's 25% of each layer for the detailed router.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Global routes
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-route_report $stage_dir overflow_edges $stage_dir/congestion.rpt
+global_route_counted $stage_dir congestion
 estimate_parasitics -global_routing
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt
 
 # Repair on global routes
+# The repaired design is routed globally anew, for the check and the guides of detailed routing.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
-route_report $stage_dir overflow_edges_repaired $stage_dir/congestion_repaired.rpt
+global_route -end_incremental
+global_route_counted $stage_dir congestion_repaired
 estimate_parasitics -global_routing
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_repaired.txt

@@ -2,7 +2,7 @@
 
 # Libraries at SS and FF and the func constraints, with the scan controls left free. The flow
 # keeps to one mode because timing takes several times as long with both loaded. Freed, scan_en
-# and scan_mode bring in the shift paths, and scan_in gets the hold budget that shift gives it.
+# brings in the shift paths, and scan_in gets the hold budget that shift gives it.
 proc read_timing {} {
     define_corners ss ff
     foreach lib $::env(LIB_FILES) {
@@ -103,4 +103,19 @@ proc route_report {stage_dir name value} {
     set report [open $stage_dir/route.txt a]
     puts $report [format "%-24s %d" $name $value]
     close $report
+}
+
+# Global routes of every net, with the router's report kept in the log. The overflow, read from
+# the total of the router's congestion table, goes to route.txt, where the sign-off script holds
+# it to zero. The router's marker file is no count, because a route that leaves no overflow
+# keeps the markers of an earlier one in it.
+proc global_route_counted {stage_dir name} {
+    with_output_to_variable log {
+        global_route -congestion_report_file $stage_dir/$name.rpt -verbose
+    }
+    puts $log
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+        error "route: the global router printed no congestion table"
+    }
+    route_report $stage_dir ${name}_overflow $overflow
 }
