@@ -29,9 +29,8 @@ FAST_LIB_FILES := $(subst _SS_,_FF_,$(filter-out %/fakeram_256x128.lib,$(LIB_FIL
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export PLATFORM_DIR LIB_FILES FAST_LIB_FILES LEF_FILES GDS_FILES
 
-# Open tools for the GDS merge and the picture of the layout
+# Open tool for the GDS merge
 stream = klayout -zz
-picture = QT_QPA_PLATFORM=offscreen openroad -gui -threads 8 -no_splash
 
 comma := ,
 space := $(subst x, ,x)
@@ -48,7 +47,7 @@ FLOORPLAN_KEY := $(call key,flow/floorplan.tcl $(FUNC_SDC),$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
-CTS_KEY := $(call key,flow/cts.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options))
+CTS_KEY := $(call key,flow/cts.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options))
 ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY))
 ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY))
 
@@ -78,7 +77,7 @@ ECO_DONE := $(ECO_DIR)/done.$(ECO_KEY)
 # the same call, else the route's.
 WITH_ECO := $(or $(wildcard $(ECO_DONE)),$(filter eco,$(MAKECMDGOALS)))
 FINAL_FROM := $(if $(WITH_ECO),$(ECO_DIR),$(ROUTE_DIR))
-FINAL_KEY := $(call key,flow/final.tcl flow/stream.py flow/picture.tcl,$(if $(WITH_ECO),$(ECO_KEY),$(ROUTE_KEY)))
+FINAL_KEY := $(call key,flow/final.tcl flow/stream.py scripts/layout_picture.py,$(if $(WITH_ECO),$(ECO_KEY),$(ROUTE_KEY)))
 VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))
 FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
 VIEWS_DONE := $(VIEWS_DIR)/done.$(VIEWS_KEY)
@@ -175,7 +174,7 @@ $(FINAL_DONE): | $(if $(WITH_ECO),$(ECO_DONE),$(ROUTE_DONE))
 		|| { tail -n 20 $(FINAL_DIR)/log.txt; exit 1; }
 	$(stream) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$(FINAL_DIR)/$(DESIGN).gds \
 		-r flow/stream.py > $(FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
-	DEF_FILE=$(FINAL_DIR)/$(DESIGN).def PICTURE=$(FINAL_DIR)/layout.png $(picture) flow/picture.tcl \
+	python3 scripts/layout_picture.py $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/layout.png \
 		> $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
 	test $$(stat -c %s $(FINAL_DIR)/layout.png) -lt 300000
 	cp $(FINAL_DIR)/layout.png doc/layout.png
@@ -235,7 +234,8 @@ check-floorplan-bad: $(PLACE_DONE)
 	grep -q 'MISS macro: prof0 is R0' $(PLACE_DIR)/floorplan_faults.txt
 	grep -q 'MISS pins: eq_valid is on the left edge' $(PLACE_DIR)/floorplan_faults.txt
 	grep -q 'MISS chains: chain 5 ' $(PLACE_DIR)/floorplan_faults.txt
-	@echo "the floorplan check found the three seeded faults"
+	grep -q 'MISS utilization: die 264.358 x 166.320 um' $(PLACE_DIR)/floorplan_faults.txt
+	@echo "the floorplan check found the four seeded faults"
 
 ci-flow: check-floorplan check-floorplan-bad
 
