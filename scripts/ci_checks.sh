@@ -18,6 +18,7 @@ check flow make ci-flow
 check equivalence make equivalence
 signoff_check early --early build/5_place/belukha_ec.def
 check reset-x make reset-x reset-x-bad
+check docs scripts/check_docs.sh
 check scan-shift make scan-shift scan-shift-bad NETLIST=build/5_place/belukha_ec.v
 
 echo "ci: $passed passed, $failed failed"
