@@ -16,8 +16,10 @@ STEPS = [
     ("macro clock buffers", r"macro_clock_"),
     ("port buffers", r"(input|output)\d+$"),
     ("scan enable tree", r"scan_en_(leaf|branch)_"),
-    ("slew and load repair", r"load_slew\d+$"),
-    ("setup repair", r"(rebuffer|split|wire|place|buffer)\d+$"),
+    ("slew and load repair", r"(load_slew|max_cap)\d+$"),
+    ("setup repair, buffers", r"(rebuffer|split|wire|place|buffer)\d+$"),
+    ("setup repair, rebuilt logic", r"remap\d+$"),
+    ("macro pin tie cells", r"g_hist\[\d+\]\.u_hist\.u_sram\.u_macro_\d+$"),
     ("hold repair", r"hold\d+$"),
 ]
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
