@@ -217,6 +217,8 @@ figures: $(FINAL_DONE)
 		$(call layout,scripts/clock_figures.tcl) > $(FIGURES_DIR)/log_ff.txt 2>&1 \
 		|| { tail -n 20 $(FIGURES_DIR)/log_ff.txt; exit 1; }
 	tclsh scripts/figures.tcl $(FIGURES_DIR)
+	python3 scripts/cell_breakdown.py $(SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v > $(FIGURES_DIR)/cells.txt
+	cat $(FIGURES_DIR)/cells.txt
 
 # Checks
 check-floorplan: $(PLACE_DONE)
@@ -261,8 +263,11 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) \
 		$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(FIGURES_DIR)
 
-# Our own checks: scan shift, four-state reset, and their seeded faults
+# Our own checks: scan shift, four-state reset, hand-off views, shift resets, the proof against
+# the frozen RTL, and their seeded faults
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/frozen.mk
 
 .PHONY: test signoff
 
