@@ -35,6 +35,7 @@ class adapt_hypothesis;
   int        net_shorter [SLOTS];
   int        move_now [SLOTS];
   int        last_move [SLOTS];
+  bit        refill_drop;
   bit        drop_at_move;
   int        move_drop;
   slot_model older [SLOTS];
@@ -45,6 +46,7 @@ class adapt_hypothesis;
     landed = 1;
     land_now = 0;
     base_age = 2;
+    refill_drop = 0;
     step = steps;
     drop_at_move = 0;
     move_drop = 4;
@@ -75,6 +77,7 @@ class adapt_hypothesis;
     other.net_shorter = net_shorter;
     other.move_now = move_now;
     other.last_move = last_move;
+    other.refill_drop = refill_drop;
     other.drop_at_move = drop_at_move;
     other.move_drop = move_drop;
     for (int s = 0; s < SLOTS; s++) other.older[s] = older[s].copy();
@@ -264,7 +267,10 @@ class eq_checker;
     write_event.from_cycle = cycle;
     write_event.until_cycle = NEVER;
     pending = write_event;
-    foreach (hypotheses[h]) hypotheses[h].landed = 0;
+    foreach (hypotheses[h]) begin
+      hypotheses[h].landed = 0;
+      hypotheses[h].refill_drop = 0;
+    end
   endfunction
 
   // A step reaches the products two cycles after its write and the update
@@ -421,6 +427,7 @@ class eq_checker;
       h.newer[pending.slot].entry[pending.tap][pending.level] = signed21(merged);
     end
     if (h.land_now && pending.kind == EVENT_DELAY) begin
+      h.refill_drop = dropped_by_refill(h, pending.slot, c);
       h.newer[pending.slot].delay = pending.new_delay;
       h.drop_until[pending.slot] = c + REFILL_CYCLES + 3;
       h.zero_from[pending.slot] = c + 2;
@@ -447,6 +454,24 @@ class eq_checker;
     h.earlier = prior;
     if (h.land_now) h.landed = 1;
     h.land_now = 0;
+  endfunction
+
+  // True when the word of edge c, which a delay write landing at c drops,
+  // would have changed the tables of slot s
+  function bit dropped_by_refill(adapt_hypothesis h, int s, int c);
+    int a = update_position(((c - h.phase) % 24 + 24) % 24 + 24);
+    logic [191:0] word = past_eq[c & 3];
+    if (a < 0 || !past_valid[c & 3] || !now[s].in_use || !now[s].adapt_en || c + ADAPT_DELAY <= h.drop_until[s]) return 0;
+    if (word[8 * a +: 8] == 0 && word[8 * (a + 12) +: 8] == 0) return 0;
+    return !h.newer[s].update_skipped(history, SAMPLES * c + a, SAMPLES * c + a + 12);
+  endfunction
+
+  // True when every guess has the last delay write land at the edge of a
+  // word that would have changed the tables
+  function bit refill_dropped_update();
+    if (pending != null || hypotheses.size() == 0) return 0;
+    foreach (hypotheses[h]) if (!hypotheses[h].refill_drop) return 0;
+    return 1;
   endfunction
 
   // Guesses that move a watched slot now, with and without the update of

@@ -849,6 +849,25 @@ class bench_tests extends bench_base;
     wait_cycles(300);
     reg_write(REG_SLOT_DELAY + 32, delays[2]);
     wait_cycles(300);
+
+    // Delay writes to every slot until one lands at the edge of a word that
+    // would change the tables. That word's symbols belong to the old delay,
+    // so its update must be dropped with the rest of the refill.
+    for (int s = 0; s < SLOTS; s++) begin
+      int writes = 0;
+      bit seen = 0;
+      while (!seen && writes < 16) begin
+        reg_write(REG_SLOT_DELAY + 16 * s, delays[s] + 1);
+        wait_cycles(200);
+        seen = eq_check.refill_dropped_update();
+        reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+        wait_cycles(200);
+        seen |= eq_check.refill_dropped_update();
+        writes += 2;
+      end
+      if (!seen) fail($sformatf("no delay write of slot %0d landed on a word that would update", s));
+      else $display("adapt: slot %0d, a delay write landed on a word that would update, after %0d writes", s, writes);
+    end
     adapt_finish();
   endtask
 
