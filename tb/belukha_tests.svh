@@ -971,7 +971,7 @@ class bench_tests extends bench_base;
 
   // No announced move may read back before earliest, and a read that starts
   // after latest must show it
-  task tracked_moves(int mask, int earliest [SLOTS], int latest [SLOTS], bit gap = 0);
+  task tracked_moves(int mask, int earliest [SLOTS], int latest [SLOTS], bit gap = 0, int limit = 8000);
     slot_model moved [SLOTS];
     bit waiting [SLOTS];
     bit late_reported [SLOTS];
@@ -987,7 +987,7 @@ class bench_tests extends bench_base;
       if (waiting[s]) left++;
     end
 
-    while (left > 0 && cycle < start + 8000) begin
+    while (left > 0 && cycle < start + limit) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (!waiting[s]) continue;
         read_start = cycle;
@@ -1052,6 +1052,7 @@ class bench_tests extends bench_base;
     int latest [SLOTS];
     int data;
     int window = 1 << (6 + 3);
+    int other_log2 [5] = '{1, 2, 4, 5, 6};
 
     channel_background(2.0, 1.0);
     exact_slots = 1;
@@ -1167,6 +1168,26 @@ class bench_tests extends bench_base;
       end
       reg_write(REG_SLOT_CFG + 16 * s, 0);
     end
+
+    // Windows at track_log2 1, 2, 4, 5 and 6 too, on every slot. Energy at
+    // the late lag moves each slot at the end of its first window, no
+    // earlier than twice its count in cycles and within its longest span.
+    // Windows of 2^13 words and more would take 20,000 cycles and more.
+    echoes_at(delays, 3);
+    foreach (other_log2[k]) begin
+      window = 1 << (6 + other_log2[k]);
+      for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0, other_log2[k], 24));
+      for (int s = 0; s < SLOTS; s++) begin
+        earliest[s] = cycle + 2 * window;
+        reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, other_log2[k], 24));
+        latest[s] = cycle + window_span(window);
+      end
+      announce_moves('hF, 1);
+      tracked_moves('hF, earliest, latest, 0, window_span(window) + 1000);
+      for (int s = 0; s < SLOTS; s++) delays[s] += 1;
+      echoes_at(delays, 3);
+    end
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
     wait_cycles(100);
   endtask
 
