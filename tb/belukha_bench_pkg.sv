@@ -15,7 +15,7 @@ package belukha_bench_pkg;
   localparam int CAPTURE_RING  = 32;
   localparam int LATENCY_BOUND = 10;
 
-  typedef enum int {TX_RANDOM, TX_HOLD, TX_PATTERN, TX_PERIODIC} tx_mode_t;
+  typedef enum int {TX_RANDOM, TX_HOLD, TX_PATTERN, TX_PERIODIC, TX_SPARSE} tx_mode_t;
   typedef enum int {RX_CHANNEL, RX_PERIODIC} rx_mode_t;
 
   `include "belukha_stimulus.svh"

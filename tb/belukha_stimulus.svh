@@ -7,6 +7,7 @@ class stimulus;
   int       hold_code;
   int       pattern [$];
   int       periodic_tx [4][SAMPLES];
+  int       sparse_pattern [SAMPLES];
   bit       tx_enable;
   int       invalid_percent;
 
@@ -52,14 +53,22 @@ class stimulus;
     return $urandom_range(frame_max, frame_min);
   endfunction
 
+  // Sparse symbols: a valid cycle never follows another, carries the sparse
+  // pattern or its negation, and invalid cycles carry level +3
   function void generate_tx(int t);
     int code;
     bit valid = tx_enable && ($urandom_range(99, 0) >= invalid_percent);
+    bit negate = 0;
+    if (tx_mode == TX_SPARSE) begin
+      valid = tx_enable && !valid_ring[(t - 1) % CYCLE_RING] && $urandom_range(4, 0) < 3;
+      negate = $urandom_range(1, 0);
+    end
     for (int j = 0; j < SAMPLES; j++) begin
       case (tx_mode)
         TX_HOLD:     code = hold_code;
         TX_PATTERN:  code = pattern[(SAMPLES * t + j) % pattern.size()];
         TX_PERIODIC: code = periodic_tx[t % 4][j];
+        TX_SPARSE:   code = !valid ? 3 : negate ? 3 - sparse_pattern[j] : sparse_pattern[j];
         default:     code = $urandom_range(3, 0);
       endcase
       transmit.put(SAMPLES * t + j, code, valid, 0);
@@ -151,6 +160,14 @@ class stimulus;
         periodic_tx[q][i] = $urandom_range(3, 0);
         periodic_rx[q][i] = $urandom_range(255, 0) - 128;
       end
+  endfunction
+
+  // Symbol 12 + p negates symbol p. Symbols 0 and 11 are at level +-1.
+  function void set_sparse();
+    for (int p = 0; p < SAMPLES / 2; p++) begin
+      sparse_pattern[p] = (p == 0 || p == SAMPLES / 2 - 1) ? $urandom_range(2, 1) : $urandom_range(3, 0);
+      sparse_pattern[p + SAMPLES / 2] = 3 - sparse_pattern[p];
+    end
   endfunction
 
   // Locator accumulator of lag l for a window of 2^k cycles of the periodic source

@@ -1188,6 +1188,30 @@ class bench_tests extends bench_base;
       echoes_at(delays, 3);
     end
     for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+
+    // Early and late products count only with valid symbols. Valid cycles
+    // stand alone and carry a pattern whose second half negates the first,
+    // and the input is 100 everywhere. At delays that are multiples of 24
+    // the early and late products of every word cancel, except sample b's
+    // early one at j = 11 and sample a's late one at j = 2, whose symbols lie
+    // in the invalid cycles around. Those carry level +3. Without them the
+    // sums are random walks of about 700 rms over a window of 512 words,
+    // far below the threshold of 30 x 256. A slot that counted them would
+    // add about 15,000 to E or L and move.
+    stim.set_sparse();
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < SAMPLES; i++) stim.periodic_rx[q][i] = 100;
+    stim.rx_mode = RX_PERIODIC;
+    stim.tx_mode = TX_SPARSE;
+    for (int s = 0; s < SLOTS; s++) begin
+      delays[s] = SAMPLES * (40 + 100 * s + $urandom_range(60, 0));
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0, 3, 30));
+    end
+    wait_cycles(delays[SLOTS - 1] / SAMPLES + HIST_OFFSET + LOOKAHEAD + 20);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 30));
+    wait_cycles(8000);
+    for (int s = 0; s < SLOTS; s++) reg_check(REG_SLOT_DELAY + 16 * s);
     wait_cycles(100);
   endtask
 
