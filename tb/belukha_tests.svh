@@ -1033,11 +1033,14 @@ class bench_tests extends bench_base;
     for (int s = 0; s < SLOTS; s++) stim.channel.add_echo(delays[s] + offset - 1, 10.0, 0.0, 0.0);
   endtask
 
-  // Four slots with fixed random tables at delays 2,500 apart
-  task tracking_slots(output int delays [SLOTS], input int cfg);
+  // Four slots with fixed random tables at delays 2,500 apart, each one
+  // congruent to residue modulo 48 where residue is given
+  task tracking_slots(output int delays [SLOTS], input int cfg, input int residue = -1);
     int entries [TAPS][LEVELS];
     int base = $urandom_range(2000, 200);
     for (int s = 0; s < SLOTS; s++) delays[s] = base + 2500 * s + $urandom_range(100, 0);
+    if (residue >= 0)
+      for (int s = 0; s < SLOTS; s++) delays[s] -= ((delays[s] - residue) % 48 + 48) % 48;
     for (int s = 0; s < SLOTS; s++) begin
       random_tables(entries, 12000);
       load_tables(s, entries);
@@ -1233,15 +1236,40 @@ class bench_tests extends bench_base;
     // A long drift to shorter delays: every slot follows it move by move
     // without a gap, and refills by itself at the 41st net move. Windows of
     // 128 words carry about 11,000 of energy against 1,400 rms of noise.
-    tracking_slots(delays, slot_cfg(1, 0, 0, 0, 1, 24));
+    // Delays of 44 modulo 48 leave the history reader the least young
+    // margin, so that the refill comes exactly at the 41st move. Every move
+    // shifts a zero into the tables, so they are written again before the
+    // 41st, which the slots then make one at a time, to make the first
+    // estimates after each refill show. From the 40th move on, windows of
+    // 512 words and a threshold of 88 x 256 let the slots wait while their
+    // echoes sit between the early and late lags.
+    tracking_slots(delays, slot_cfg(1, 0, 0, 0, 1, 24), 44);
     wait_cycles(100);
     for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 1, 24));
     for (int s = 0; s < SLOTS; s++) earliest[s] = 0;
     for (int s = 0; s < SLOTS; s++) latest[s] = NEVER;
     for (int move = 1; move <= 45; move++) begin
-      echoes_at(delays, -1);
-      announce_moves('hF, -1, move == 41);
-      tracked_moves('hF, earliest, latest, move == 41);
+      if (move == 41) begin
+        echoes_at(delays, 1);
+        for (int s = 0; s < SLOTS; s++) begin
+          random_tables(entries, 60000);
+          load_tables(s, entries);
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          echoes_at(delays, 1);
+          stim.channel.echo_delay[s] = delays[s] - 2;
+          announce_moves(1 << s, -1, 1);
+          tracked_moves(1 << s, earliest, latest, 1);
+        end
+      end else begin
+        echoes_at(delays, -1);
+        announce_moves('hF, -1);
+        if (move == 40) begin
+          for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 1, 0, 3, 88));
+          announce_moves('hF, -1);
+        end
+        tracked_moves('hF, earliest, latest);
+      end
       for (int s = 0; s < SLOTS; s++) delays[s]--;
       if (move % 15 == 0) $display("drift: delays %p after %0d moves", delays, move);
     end
