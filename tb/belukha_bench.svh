@@ -70,6 +70,16 @@ class bench_base;
   int trial_latency_min;
   int trial_latency_max;
 
+  // Running sums over the cycles of a scan of every scanned lag's products
+  // of residual samples 0, 6, 12 and 18 with their symbols, from the first
+  // traced cycle on
+  bit trace_on;
+  int trace_first_cycle;
+  int trace_first_lag;
+  int trace_lags;
+  int trace_rows;
+  int trace_sum [];
+
   // APB cycle count, for the idle check after an APB reset
   int apb_cycle;
   int apb_reset_cycle;
@@ -93,6 +103,7 @@ class bench_base;
   endtask
 
   function void core_side(int c, logic [191:0] eq, logic valid);
+    if (trace_on) trace_word(c, eq, valid === 1'b1);
     monitor(c, eq, valid);
     stim.prepare(c);
     drive_north(c + 1);
@@ -198,6 +209,20 @@ class bench_base;
     if (found < latency_min) latency_min = found;
     if (found > latency_max) latency_max = found;
     latency_count++;
+  endfunction
+
+  function void trace_word(int c, logic [191:0] eq, bit valid);
+    int row = c - trace_first_cycle;
+    int sum;
+    if (row < 0 || row >= TRACE_CYCLES) return;
+    for (int j = 0; j < trace_lags; j++) begin
+      sum = (row == 0) ? 0 : trace_sum[(row - 1) * trace_lags + j];
+      if (valid)
+        for (int p = 0; p < SAMPLES; p += 6)
+          sum += eq_check.history.correlate(signed8(int'(eq[8 * p +: 8])), lag_symbol(SAMPLES * c + p, trace_first_lag + j));
+      trace_sum[row * trace_lags + j] = sum;
+    end
+    trace_rows = row + 1;
   endfunction
 
   function void lane_capture(int lane, int lane_edge, logic [47:0] word);
@@ -564,6 +589,7 @@ class bench_base;
     latency_min = NEVER;
     latency_max = -1;
     latency_count = 0;
+    trace_on = 0;
     trial_words = 0;
     foreach (capture_count[n]) capture_count[n] = 0;
     counting = 0;

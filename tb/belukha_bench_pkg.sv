@@ -14,6 +14,7 @@ package belukha_bench_pkg;
   localparam int PRINT_LIMIT   = 12;
   localparam int CAPTURE_RING  = 32;
   localparam int LATENCY_BOUND = 10;
+  localparam int TRACE_CYCLES  = 4096;
 
   typedef enum int {TX_RANDOM, TX_HOLD, TX_PATTERN, TX_PERIODIC, TX_SPARSE} tx_mode_t;
   typedef enum int {RX_CHANNEL, RX_PERIODIC} rx_mode_t;

@@ -225,6 +225,61 @@ class bench_tests extends bench_base;
     end
   endtask
 
+  function longint traced_sum(int row, int lag);
+    if (row < 0) return 0;
+    return trace_sum[row * trace_lags + lag - trace_first_lag];
+  endfunction
+
+  // Scan of windows first to last over 2^k cycles with the input traced,
+  // and the start cycle of every window from its bins
+  task traced_scan(int first, int last, int k);
+    bit loaded [SLOTS];
+    bit match;
+    int first_lag;
+    int last_lag;
+    int starts;
+    int spacing = -1;
+    int start [$];
+    int profile [] = new[LAG_COUNT];
+
+    scan_lags(lags, first, last, first_lag, last_lag);
+    trace_first_lag = first_lag;
+    trace_lags = last_lag - first_lag + 1;
+    trace_sum = new[TRACE_CYCLES * trace_lags];
+    trace_first_cycle = cycle + 1;
+    trace_rows = 0;
+    trace_on = 1;
+    scan(first, last, k, 0, 0, 8, loaded);
+    trace_on = 0;
+    read_bins(first_lag, last_lag, profile);
+
+    for (int w = first_lag / lags; w <= last_lag / lags; w++) begin
+      starts = 0;
+      start.push_back(-1);
+      for (int row = 0; row + (1 << k) <= trace_rows; row++) begin
+        match = 1;
+        for (int l = w * lags; l < (w + 1) * lags && match; l++)
+          if (log_magnitude(traced_sum(row + (1 << k) - 1, l) - traced_sum(row - 1, l)) != profile[l]) match = 0;
+        if (!match) continue;
+        starts++;
+        start[start.size() - 1] = trace_first_cycle + row;
+      end
+      if (starts != 1) begin
+        fail($sformatf("bins of window %0d fit %0d runs of %0d cycles of the input", w, starts, 1 << k));
+        start[start.size() - 1] = -1;
+      end
+    end
+    for (int i = 1; i < start.size(); i++) begin
+      if (start[i] < 0 || start[i - 1] < 0) continue;
+      if (spacing < 0) spacing = start[i] - start[i - 1];
+      else if (start[i] - start[i - 1] != spacing)
+        fail($sformatf("window %0d starts %0d cycles after window %0d, the windows before %0d apart",
+                       first_lag / lags + i, start[i] - start[i - 1], first_lag / lags + i - 1, spacing));
+    end
+    $display("search: windows %0d to %0d start %0d cycles apart", first_lag / lags, last_lag / lags, spacing);
+    trace_sum.delete();
+  endtask
+
   // Threshold that puts threshold + 8k between noise and echo bins
   function int search_threshold(int k, int level);
     return level - 8 * k;
@@ -1500,6 +1555,13 @@ class bench_tests extends bench_base;
     scan(first, last, k, 1, search_threshold(k, level - 16), 8, loaded);
     reg_read(REG_STATUS, status);
     if (((status >> 12) & 'hF) != 0) fail("search loaded a slot on a noise-only channel");
+
+    // Window timing. With every slot free and a random input, the bins of
+    // each window of a scan must come from exactly one run of 64 cycles of
+    // the traced input, and each window must start the same number of
+    // cycles after the one before. Windows 200 to 215 lie where the history
+    // reader's anchor depth takes its division by three.
+    traced_scan(200, 215, 6);
 
     // Partial scan with an odd first window writes its windows alone. The
     // input is periodic here, so every scanned bin is known exactly.
