@@ -784,6 +784,16 @@ class bench_tests extends bench_base;
     reg_write(REG_SLOT_DELAY + 48, DELAY_MAX);
     wait_cycles(100);
 
+    // Steps of 4,000 lags each way on every slot in use. The history reader
+    // must find its new window within the refill, whether it has to reach
+    // deeper or drop back to younger words.
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s] + ((delays[s] > LAG_COUNT / 2) ? -4000 : 4000));
+      wait_cycles(150);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      wait_cycles(150);
+    end
+
     // Strobes that miss the delay or the entry change nothing, partial
     // strobes merge, and a delay write of the same value refills
     reg_write(REG_SLOT_DELAY + 16, 'h12340000 | delays[3], 'b1100);
