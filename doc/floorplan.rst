@@ -7,43 +7,56 @@ and the core clock come in from the north, and the APB and scan ports sit on
 the south edge. The eight macros form one row along the north edge, and the
 band below them carries the sample path and the slot datapaths.
 
+.. image:: layout.png
+   :width: 480
+
+The picture is drawn from the final layout by ``scripts/layout_picture.py``
+whenever the layout is rebuilt: macros in blue, placed cells in grey and the
+signal routing in orange.
+
 Die
 ---
 
-The core is sized from the synthesized netlist for 54% starting utilization
-with the macros counted, as a 1.6:1 rectangle lying west to east. For the
-netlist of run r03 (81,059 cells, 22,908 um2 with the macros) that gives a
-core of 261.85 x 162.00 um, with a 2.16 um margin to the die. Rows come in
-multiples of eight (2.16 um), so the core's north edge, where the macros
-stand, lies on the 48 nm grid of M4 and their pins stay on track.
+The outline has been fixed since RTL freeze. The netlist of the freeze
+(22,661 um2 with the macros) at 54% starting utilization, as a 1.6:1
+rectangle lying west to east, gave a core of 600 rows of 4,797 sites
+(259.04 x 162.00 um). With a 2.16 um margin the die is 263.358 x 166.32 um.
+``flow/floorplan.tcl`` gives the core as those rows and sites, so a new
+netlist changes only the starting utilization, and the floorplan check holds
+that within two points of 54% and the die to the outline. The netlist of r08
+(22,716 um2) starts at 54.1%. The row count is a multiple of eight
+(2.16 um), so the core's north edge, where the macros stand, lies on the
+48 nm grid of M4 and their pins stay on track.
 
 Macro row
 ---------
 
 ::
 
-   north: tx_*, frame_strobe, core_clk (centre), core_rst_n
-   +-----+-----+-------+-----+-----+-------+-----+-----+-------+-----+-----+-------+-----+------+
-   |     |prof0|locator|prof1|prof2|locator|hist4|hist0| slots |hist1|hist2| slots |hist3|      |
-   |lanes| MY  |column | R0  | MY  |column | R0  | MY  | 0, 1  | R0  | MY  | 2, 3  | R0  |output|
-   |     +-----+-------+-----+-----+-------+-----+-----+-------+-----+-----+-------+-----+ row  |
-   |     |      south band: sample pipe, locator array, slot datapaths, estimates           |      |
-   +-----+-----------------------------------------------------------------------------------+------+
+   north:                                   core_clk         tx_*, frame_strobe, core_rst_n
+   +-----+-----+------+-----+-----+------+-----+-----+------+-----+-----+-------+-----+------+
+   |     |prof0|      |prof1|prof2|      |hist4|hist0|      |hist1|hist2|history|hist3|      |
+   |lanes| MY  |column| R0  | MY  |column| R0  | MY  |column| R0  | MY  |writer | R0  |      |
+   |     +-----+------+-----+-----+------+-----+-----+------+-----+-----+-------+-----+------+
+   |     |      south band: sample pipe, locator array, slot datapaths               |output|
+   |     |                                                                           | row  | east: eq_*
+   +-----+---------------------------------------------------------------------------+------+
    south: apb_*, scan_*
 
 Each macro is 16.72 x 84 um with all its pins on one long edge on M4. R0 puts
 the pins on the west edge and MY on the east edge, so every logic column
 between two macros gets the pins of both, and the pinless backs of
 neighbouring macros abut. The free width is shared out as one strip for the
-lanes in the west, one for the output row in the east, and four columns of
-four thirds of a strip each. The macros are placed FIRM, flush with the
-core's north edge. ``flow/floorplan.tcl`` finds them by master and name and
-stops if the netlist holds a macro that the row does not expect.
+lanes in the west, one in the east, and four columns of four thirds of a
+strip each (23.0 um). The macros are placed FIRM, flush with the core's
+north edge, so the band below them is 78 um high. ``flow/floorplan.tcl``
+finds them by master and name and stops if the netlist holds a macro that
+the row does not expect.
 
-The slots sit in the east half so that their estimates, 4 x 24 values of 11
-bits, travel less than 100 um to the output row. Those 1,056 bits and the
-192 sample bits meet in the east register row, which is the block's main
-congestion risk.
+The slots' estimates, 4 x 24 values of 11 bits, and the 192 sample bits meet
+in the output row, whose registers drive the east pins. Those 1,248 bits are
+the block's main congestion risk. The output row is therefore held in the
+east strip below the macros, next to its pins (see Placement).
 
 Pins
 ----
@@ -51,42 +64,85 @@ Pins
 ========= ========================================================================
 Edge      Pins
 ========= ========================================================================
-West      four lanes over a quarter of the edge each, lane 0 northmost; within a
+West      four lanes over a quarter of the edge each, lane 0 northmost. Within a
           lane, north to south: marker, data 47..24, clock, data 23..0, so the
           lane clock enters among its own 49 pins (M4)
-North     ``core_clk`` at the centre (M5), ``tx_*``, ``frame_strobe``,
-          ``core_rst_n``
-East      ``eq_data``, ``eq_valid``
-South     ``apb_*``, ``scan_*``
+North     ``core_clk`` at the centre (M5). ``tx_*``, ``frame_strobe`` and
+          ``core_rst_n`` over the column between ``hist2`` and ``hist3`` (M5)
+East      ``eq_data``, ``eq_valid`` along the south band, below the macros (M4)
+South     ``apb_*``, ``scan_*`` (M5)
 ========= ========================================================================
+
+The transmit tap feeds the history writer, which stands in the column
+between ``hist2`` and ``hist3``, so its pins sit above that column and its
+wires run straight down it rather than along the narrow margin above the
+macro row. The equalizer's pins face the output row. Each chain's scan pins
+are placed below the chain's own first and last flop.
+
+Placement
+---------
+
+Nothing but the output row is fenced. Its 193 registers are held by a
+region over the east strip below the macros (x 247.68 to 261.20 um), where
+the estimate buses and the sample path meet next to the equalizer's pins.
+Other cells may share the strip. Before r08 the placer put the output row in
+the middle of the south band, where those buses crossed the slots' own
+wiring.
+
+Global placement aims at a density of 0.5, under the 0.65 the placer would
+take, because the slots' datapaths fill the south band and its horizontal
+tracks run short first. At 0.5 the slots and the locator spread into the
+columns and the east strip, which also leaves the columns room for the hold
+buffers that the macros' pins need. A trial global route after global
+placement then marks the gcell edges over capacity, and every cell within
+10 um of one keeps two free sites on each side while placement goes on from
+where it stands (25 edges and 5,645 padded cells in r08).
+
+Soft blockages keep global placement out of the 3 um beside each macro's pin
+edge, where the pins' own M4 wires take most of the tracks. Repair and
+legalization may still put buffers and registers there, at the pins.
+
+The utilization is 58.4% after legalization and 59.7% in the final layout
+(r08). Global routing of r08 still leaves 30 tracks over the platform's
+reserve, mostly on M6 along the pin edges of the profile macros. Detailed
+routing clears them.
 
 Power grid
 ----------
 
 M1 and M2 carry the rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps
-every 16.2 um for each net; the M7 straps are the block's supply pins, and M8
+every 16.2 um for each net. The M7 straps are the block's supply pins, and M8
 and M9 stay free for the top's grid. The macros' M4 rails meet the M5 straps.
 The vias between M6 and M7 use a 78 nm cut pitch, because the stock arrays
 put the cuts 34 nm apart against the 45 nm rule.
 
-With 6 mW in each macro the drop budget is 3% of 0.63 V, about 19 mV per
+Sign-off computes the static drop at TT and the nominal 0.7 V, with the
+power of the bench's workload run and 6 mW in each macro, and each net held
+ideal along its 16 M7 strap pins. The budget of 3% is therefore 21 mV per
 rail. A macro's current reaches an M7 strap within 8 um, so most of the drop
-is in the cells' own rails and the M5/M6 mesh.
+is in the cells' own rails and the M5/M6 mesh. In r08 the worst drop is
+13.5 mV (1.93%) on ``VDD``, at the top of the column between ``hist2`` and
+``hist3``.
 
 Clocks
 ------
 
 ``core_clk`` enters at the north edge centre and its tree spans the core.
 The SRAM clock pins hang on the register tree rather than on a macro tree of
-their own. Sign-off holds every register on a port path to within 45 ps (5%
-of the period) of the clock's mean arrival, and the north input registers
-and the east output row lie at opposite ends of the die, so the tree is
-balanced to bring both near its mean rather than near its root.
+their own. Each macro gets a leaf buffer of its own, fed from the net that
+feeds the nearest register leaf, so it is clocked like the registers beside
+its pins. Sign-off holds every register on a port path to within 45 ps (5%
+of the period) of the clock's mean arrival. The transmit tap's registers
+stand under the north pins, in the history writer's column, and the output
+row in the east strip, both far from the root at the north centre. The tree
+is therefore balanced to bring them near its mean rather than near its root.
+In r08 the farthest port register, one of the transmit tap's, lies 31.1 ps
+from the mean at SS.
 
 Each lane clock enters on the west edge among its own 49 pins and drives a
-small tree over that lane's capture register and elastic buffer, about 450
-flops next to the pins. The capture flops stand in a column along their pins.
-With data valid 320 ps either side of the edge, setup slack is about
+small tree over that lane's capture register and elastic buffer, 448 flops
+near the pins. The capture flops stand in a column along their pins. With
+data valid 320 ps either side of the edge, setup slack is about
 320 - (d - L) - 55 ps and hold slack about 320 + (d - L) - 20 ps, where d is
 the pin-to-flop data delay and L the clock insertion, so d is balanced
 against L and the spread of d - L over the 49 inputs is held to 60 ps.
@@ -103,7 +159,31 @@ cells' own pins, and M8 and M9 are left to the top.
 Scan
 ----
 
-Every flop becomes a scan flop after the floorplan, and the chains are
-stitched by location after global placement: 20 chains, one for each lane
-clock (448 flops), one for ``apb_clk`` (94) and 15 for ``core_clk`` (729 or
-726), none crossing a clock domain. ``scan_en`` gets a buffer tree.
+Every flop becomes a scan flop after the floorplan. There are 20 chains, none
+crossing a clock domain:
+
+========== ============== ================ ===============================
+Chains     Clock          Flops per chain  Leaves visited (r08)
+========== ============== ================ ===============================
+0 to 3     ``rxl_clkN``   448              45 to 66
+4          ``apb_clk``    94               10
+5 to 18    ``core_clk``   715              32 to 56
+19         ``core_clk``   714              31
+========== ============== ================ ===============================
+
+The chains are stitched after global placement. The core's flops are cut
+into 15 slices of equal count from west to east, and each chain runs up the
+west half of its flops and down the east half, so both ends lie near the
+south edge. A synchronizer's second stage follows its first.
+
+After the clock trees are built, each chain keeps its flops and its ends but
+is reordered to run through one leaf net of its tree at a time, nearest leaf
+first and nearest flop first within a leaf. A link between flops on two
+leaves sees the skew and the derated part of both branches, so in r07 most
+links needed a hold buffer in shift at FF. In r08 the chains change leaf 857
+times, and the strings of hold buffers that pad only a scan input fell from
+3,171 to 464. The lengths and leaves of every chain are in
+``build/7_cts/scan_chains.txt``.
+
+``scan_en`` gets a buffer tree of its own, with leaf buffers over 12 um
+squares and branch buffers over 48 um squares.
