@@ -184,9 +184,11 @@ k+16 are zero.
 
 A slot follows a tracking move of one symbol without a gap. Its window can't
 catch up with a long drift towards shorter delays, though, because it reads
-one word every two cycles, the symbol rate. After 41 net moves to shorter
-delays since its last refill, the slot refills by itself, and its estimate is
-zero for 7 cycles. ``SLOT_STAT.covered`` is set once the history written
+one word every two cycles, the symbol rate. After at least 41 net moves to
+shorter delays since its last refill, the slot refills by itself, and its
+estimate is zero for 7 cycles. The exact count depends on where the delay
+lies in its 48-lag word: a delay of 44 modulo 48 refills at the 41st move,
+one of 46 at the 43rd. ``SLOT_STAT.covered`` is set once the history written
 since reset covers lag D + 170, or the whole history is written.
 
 The output row forms, for each sample, sample minus the four slots'
