@@ -5,7 +5,8 @@ out=build/signoff
 mkdir -p "$out"
 source "$(dirname "$0")/check_runner.sh"
 
-check signoff signoff run signoff/belukha_ec.toml --out "$out/belukha_ec"
+# SIGNOFF_ARGS passes more options to the sign-off command, such as --record.
+check signoff signoff run signoff/belukha_ec.toml ${SIGNOFF_ARGS:-} --out "$out/belukha_ec"
 grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^figures' "$out/signoff.log" || true
 check equivalence-final make equivalence EQUIVALENCE_NETLIST=build/final/belukha_ec.v \
     EQUIVALENCE_DIR=build/6_equivalence_final
