@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze. Pin positions and every figure marked with a run,
-such as r07, come from the current layout and will move when it is rebuilt.
+such as r08, come from the current layout and will move when it is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
 
@@ -34,9 +34,11 @@ West      ``rxl_clkN``, ``rxl_dataN``, ``rxl_markerN``        M4    four lanes o
                                                                     lane 0 northmost. Within a lane, north to
                                                                     south: marker, data 47 to 24, clock, data
                                                                     23 to 0
-North     ``core_clk``, ``tx_data``, ``tx_valid``,            M5    ``core_clk`` at the centre of the edge
-          ``frame_strobe``, ``core_rst_n``
-East      ``eq_data``, ``eq_valid``                           M4    facing the equalizer
+North     ``core_clk``, ``tx_data``, ``tx_valid``,            M5    ``core_clk`` at the centre of the edge, the
+          ``frame_strobe``, ``core_rst_n``                          others together in its east third, over
+                                                                    the logic that takes the transmit tap
+East      ``eq_data``, ``eq_valid``                           M4    the south half of the edge, below the macro
+                                                                    row, facing the equalizer
 South     ``apb_*`` (``apb_clk`` and ``apb_rst_n`` among      M5    \-
           them), ``scan_in``, ``scan_out``, ``scan_en``,
           ``scan_mode``
@@ -252,7 +254,8 @@ Pins                           Shift                               Function
 all six clocks                 one 10 ns (100 MHz) shift clock     functional
 ============================== =================================== ============================
 
-There are 20 chains, stitched by location, none crossing a clock domain:
+There are 20 chains, stitched by location and then run through one leaf of
+their clock tree at a time, none crossing a clock domain:
 chains 0 to 3 on ``rxl_clk0`` to ``rxl_clk3``, chain 4 on ``apb_clk`` and
 chains 5 to 19 on ``core_clk``. Their lengths are in the figures below. The
 kit's scan flop has only a ``QN`` output, so a chain of odd length gives its
@@ -288,9 +291,10 @@ its vias onto the straps is not in it and adds to it.
 Not checked
 -----------
 
-- Sign-off's own comparison of the RTL with the final netlist could not run
-  on this design (out of memory). Our equivalence job proves the final
-  netlist equal to the RTL instead.
+- Part of sign-off's comparison of the RTL with the final netlist. It proves
+  every output and all but 130 of 39,169 compare points. The other 130, bits
+  of the slots' step products, showed no difference in 64 random runs of
+  20,000 cycles (r08).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -313,42 +317,44 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r07), in um from the lower left corner:
+Pins (r08), at their centres in um from the lower left corner:
 
 ========= ===================================================================
 Edge      Positions
 ========= ===================================================================
 West      lane N spans y = 166.32 - 41.58 (N + 1) to 166.32 - 41.58 N at a
-          0.849 pitch, with ``rxl_clk0`` to ``rxl_clk3`` at y = 145.10,
-          103.54, 61.92 and 20.35
-North     ``core_rst_n`` at x = 77.09, ``frame_strobe`` at 86.40,
-          ``core_clk`` at 131.66, ``tx_data`` over 208.32 to 219.38,
-          ``tx_valid`` at 221.95
-East      ``eq_data`` and ``eq_valid`` over y = 35.71 to 121.94
-South     ``apb_*`` over x = 159.94 to 201.24, except ``apb_prot`` at 0.77
-          to 0.98. ``scan_in`` and ``scan_out`` over 2.16 to 225.53,
-          ``scan_en`` at 100.03, ``scan_mode`` at 2.98
+          0.849 pitch, with ``rxl_clk0`` to ``rxl_clk3`` at y = 145.12,
+          103.55, 61.93 and 20.36
+North     ``core_clk`` at x = 131.68, ``core_rst_n`` at 206.99,
+          ``frame_strobe`` at 207.08, ``tx_data`` and ``tx_valid`` over
+          210.73 to 218.22
+East      ``eq_data`` and ``eq_valid`` over y = 44.27 to 78.16
+South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
+          to 0.97. ``scan_in`` and ``scan_out`` over 2.17 to 253.36,
+          ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r07, ps). Insertion is the latest arrival at any register with the
+Clocks (r08, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 262.6 / 161.1     231.2 / 138.7 23.8 / 21.0
-``rxl_clk0``   448    157.8 / 95.8      142.5 / 85.2  6.4 / 6.6
-``rxl_clk1``   448    138.5 / 81.6      124.0 / 73.3  5.7 / 5.4
-``rxl_clk2``   448    138.4 / 82.0      124.0 / 73.2  4.8 / 4.2
-``rxl_clk3``   448    138.3 / 83.4      125.3 / 74.7  2.8 / 4.5
-``apb_clk``    94     \-                92.9 / 52.7   2.4 / 2.4
+``core_clk``   10,724 278.1 / 172.7     230.0 / 136.9 37.6 / 31.7
+``rxl_clk0``   448    161.5 / 95.9      146.7 / 86.2  7.1 / 7.1
+``rxl_clk1``   448    153.0 / 92.5      139.4 / 83.5  4.1 / 5.7
+``rxl_clk2``   448    149.6 / 89.9      136.5 / 81.4  2.9 / 4.6
+``rxl_clk3``   448    143.9 / 87.2      130.5 / 77.4  4.8 / 6.9
+``apb_clk``    94     \-                79.8 / 44.9   1.8 / 2.0
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 11.0 ps (SS) from their clock's mean arrival, and
-a lane's data-minus-clock delay spreads over at most 3.0 ps (r07).
+Port registers lie at most 27.8 ps (SS) and 23.8 ps (FF) from their clock's
+mean arrival, the farthest being a register of the transmit tap on
+``core_clk``. A lane's data-minus-clock delay spreads over at most 6.6 ps
+(SS) and 3.9 ps (FF) (r08).
 
-Scan chains (r07):
+Scan chains (r08):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -359,22 +365,23 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r07):
+Sign-off (r08):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +31.8 ps
-hold slack, worst (FF)                       +4.9 ps
-power, workload run (TT)                     127.5 mW
+setup slack, worst (SS, ``func``)            +46.8 ps
+hold slack, worst (FF)                       +5.4 ps
+port register from mean clock arrival (SS)   31.1 ps, on ``core_clk``
+power, workload run (TT)                     129.4 mW
 power of each macro, model and 6 mW          9.1 to 9.3 mW (model 3.1 to 3.3 mW),
-                                             73.4 mW for the eight
-supply current at 0.7 V                      182 mA a net, about 11 mA a strap
-static IR drop, ``VSS`` / ``VDD``            2.07% (14.5 mV) / 1.89% (13.2 mV)
-worst IR drop                                north edge, in the column of slots 2
-                                             and 3 between two macros
+                                             73.2 mW for the eight
+supply current at 0.7 V                      185 mA a net, about 11.6 mA a strap
+static IR drop, ``VSS`` / ``VDD``            1.83% (12.8 mV) / 1.93% (13.5 mV)
+worst IR drop                                north edge at x = 208.2, between two
+                                             macros, under the transmit pins
 DRC windows checked                          92 of 459
-DRC markers not judged                       58,840 in 13 rules
-cells placed                                 90,001
-utilization                                  59.5%
+DRC markers not judged                       44,554 in 13 rules
+cells placed                                 90,296
+utilization                                  59.7%
 ============================================ =====================================
