@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is at SS in mode
 ``func`` unless the row says otherwise: the layout tool's estimate with ideal clocks
 for placement rows, sign-off's extracted timing for sign-off rows. Hold is
 the worst over SS, TT and FF. Overflow is global routing's count of gcell
-edges over capacity; DRC is the router's violations, then sign-off's DRC
+edges over capacity, or from r08 on the tracks over capacity in the
+router's own table; DRC is the router's violations, then sign-off's DRC
 items. Area is the cell area with the macros (synthesis), or the die.
 
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
@@ -18,6 +19,8 @@ r04 GDS; timing sign-off +38.4    0        -47.6 (shift) \-        0       94,60
 r05 GDS; timing sign-off +31.3    0        +5.9          286 edges 0       92,834 placed; 59.8%          ``r05_first_route.rst``
 r06 whole sign-off       +31.3    0        +5.6          286 edges 0; pass die 43,936 um2                ``r06_first_signoff.rst``
 r07 whole sign-off       +31.8    0        +4.9          354 edges 0; pass 90,001 placed; die 43,802 um2 ``r07_signoff.rst``
+r08 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,296 placed; die 43,802 um2 ``r08_congestion.rst``
+r09 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,296 placed; die 43,802 um2 ``r09_signoff.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of the last whole run, written by
