@@ -83,6 +83,9 @@ def interpolate(index, values, x):
     return values[at] + (values[at + 1] - values[at]) * (x - x0) / (x1 - x0)
 
 
+pin_capacitance = {}
+
+
 def read_model(path, cell_name):
     with open(path) as file:
         library, _ = parse_group(liberty_tokens(file.read()), 0)
@@ -99,6 +102,10 @@ def read_model(path, cell_name):
             pins += [g for g in group[3] if g[0] == "pin"]
     arcs = {}
     for kind, arguments, attributes, groups in pins:
+        # A timer adds an output pin's own capacitance, the block's wire to the pin, to the load
+        # that the top puts on it before it reads the tables, so the lookup does the same.
+        capacitance = float(dict(attributes).get("capacitance", 0.0))
+        pin_capacitance[arguments[0]] = capacitance
         for timing in (g for g in groups if g[0] == "timing"):
             related = timing[2].get("related_pin")
             timing_type = timing[2].get("timing_type", "combinational")
@@ -146,7 +153,10 @@ def model_value(arcs, row):
         point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
     else:
         table = found[0].get(f"cell_{row['edge']}")
-        point = {"input_net_transition": 0.0, "total_output_net_capacitance": row["load"]}
+        load = row["load"]
+        if load is not None:
+            load += pin_capacitance.get(row["port"], 0.0)
+        point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
     if table is None:
         return None, f"{kind} arc without its {row['edge']} table"
     return table.lookup(**point), None

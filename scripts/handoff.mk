@@ -7,8 +7,9 @@ ROUTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
 TOP_LAYERS := V7 M8 V8 M9
 
 # The model's checks are read at its zero-slew table points and should equal the block's to the
-# printed 0.01 ps. Its clock-to-output arcs are interpolated in load, between 2.88 and 11.52 fF
-# for the 4 and 10 fF of the constraints, which leaves up to 1.5 ps.
+# printed 0.01 ps. Its clock-to-output arcs are read, as a timer reads them, at the load of the
+# constraints plus the output pin's own capacitance, between table points in load, which leaves
+# up to a picosecond.
 CHECK_TOLERANCE := 0.5
 OUTPUT_TOLERANCE := 2.0
 
