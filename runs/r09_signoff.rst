@@ -41,9 +41,9 @@ Our own checks
 ``global-route`` holds global routing to no overflow and finds 30 tracks
 over capacity before repair and 31 after (``r08_congestion.rst``).
 
-``views`` reads the hand-off views back. The abstract agrees with the DEF,
-and every input check and clock tree arc of both timing models agrees with
-the block. The clock-to-output arcs of ``eq_data`` and ``eq_valid`` do not:
+``views`` reads the hand-off views back. The abstract agreed with the DEF,
+and every input check and clock tree arc of both timing models agreed with
+the block. The clock-to-output arcs of ``eq_data`` and ``eq_valid`` did not:
 
 ::
 
@@ -51,16 +51,22 @@ the block. The clock-to-output arcs of ``eq_data`` and ``eq_valid`` do not:
    model ss: 2136 arcs, 707 misses
    model ff: 2136 arcs, 660 misses
 
-The model is 2 to 11.4 ps early at SS and 2 to 5.6 ps early at FF. The
-check reads the model at the constraint's 4 fF, between two table points,
-so the block was timed again at the table point of 2.88 fF: the model is
-still 8.3 ps early on ``eq_data[191]``, so the gap is not the interpolation.
-In r07, whose output row stood in the middle of the south band, the same
-arcs agreed within 1.5 ps. The cause was not found. Until it is, a top that
-times the equalizer's inputs from this model must allow 12 ps more on the
-``eq_*`` paths, or time them flat. Because the check stopped there, its
-seeded-fault half (``check-views-bad``) did not run in this run; it was seen
-to fail on its faults on the r07 views.
+The model looked 2 to 11.4 ps early at SS. Timing the block again at one of
+the model's own table loads left the same gap, so it was not the
+interpolation. The model's tables begin at 3.11 fF, which is also the
+``capacitance`` of the output pin: the block's own wire from the port buffer
+to the pin. A timer adds that capacitance to the load of the top before it
+reads the table, and the check did not. Read at 4 fF plus the pin's
+capacitance, the model gives 335.83 ps against the block's 335.79. In r07
+the output row stood in the middle of the band and its port buffers sat at
+the pins, so the pins' own capacitance was small and the error stayed under
+the 2 ps tolerance.
+
+``scripts/check_model.py`` now adds the pin capacitance, and ``make
+check-views check-views-bad`` on the r09 views passes: every arc agrees
+within 0.9 ps (worst ``eq_data[151]``, late), and the moved pin and the
+changed arc of the seeded faults are still found. The models were right;
+only the check changed.
 
 Figures
 -------
