@@ -3,19 +3,22 @@ Hand-off views read back
 
 We read the hand-off views of ``build/views`` back against the layout they
 were written from, the r09 layout in ``build/final``, which is the same
-layout as r08. Every figure below comes from the reports that ``make
-signoff`` wrote in run r09, on commit dcb3c76, after the views were built.
+layout as r08. The figures below come from the reports that ``make
+signoff`` wrote in run r09, on commit dcb3c76, after the views were built,
+except those of the corrected model check, which ran after it.
 The abstract was compared with the final DEF, and the SS and FF timing
 models with the block's own timing on the final layout with its extracted
 parasitics. The record also covers the lane checks and report excerpts of
 ``make figures``, and the reset paths in mode ``shift``.
 
 The view check failed in r09. The clock-to-output arcs of the east pins
-came out shorter than the block's own timing by up to 11.4 ps at SS, and
-we traced this to the check, which reads the models without the output
-pins' own capacitance (see Timing models). Because ``make`` stopped there,
-the views' seeded faults did not run in r09. The abstract, the lane figures
-and the reset paths passed.
+came out shorter than the block's own timing by up to 11.4 ps at SS. The
+fault was in the check, which read the models without the output pins' own
+capacitance, and not in the views (see Timing models). Because ``make``
+stopped there, the views' seeded faults did not run in r09. The check was
+corrected after the run, in commit 242d260, and on the same views and block
+timing it passes and still finds both faults. The abstract, the lane
+figures and the reset paths passed in r09.
 
 =========================== ==================================================
 Target                      What it runs
@@ -100,10 +103,10 @@ clock trees    six clocks                  12, 12    0.00, 0.00     0.00, 0.00
 ============== =========================== ========= ============== ==============
 
 Inputs give setup then hold, outputs and trees late then early, and the
-worst is the model less the block. Every input check and clock tree arc
-agrees at both corners. The east outputs miss on 707 of their 772 arcs at
-SS (186 of the 193 pins) and on 660 at FF (166 pins), every time with the
-model's delay shorter than the block's. ``apb_prot`` reaches no register
+worst is the model less the block. In r09 every input check and clock
+tree arc agreed at both corners. The east outputs missed on 707 of their
+772 arcs at SS (186 of the 193 pins) and on 660 at FF (166 pins), every
+time with the model's delay shorter than the block's. ``apb_prot`` reaches no register
 and has no arc in the model, as expected.
 
 ::
@@ -114,20 +117,29 @@ and has no arc in the model, as expected.
    model ss: 2136 arcs, 707 misses
    model ff: 2136 arcs, 660 misses
 
-The model is right and the check is not. The writer gives each output pin
-a ``capacitance`` equal to the block's own net on that pin in the SPEF
+The models were right and the check was not. The writer gives each output
+pin a ``capacitance`` equal to the block's own net on that pin in the SPEF
 (4.07 fF on ``eq_data[129]``, 0.49 to 4.07 fF over the east pins, 0.17 to
 0.39 fF on APB), and starts the pin's delay tables at that value. A timer
 counts the capacitance of every pin on a net, the driver's included, so a
 top reads the tables at its own load plus the pin's capacitance. The check
-reads them at the constraints' load alone, which leaves out the block's own
-wire, so it compares the block at 4 fF with the model at 4 fF less the
-wire. Read by hand from the r09 reports at the load plus the pin's
-capacitance, the model agrees with the block within 0.88 ps at SS and
-0.45 ps at FF on every east and APB output. The same offset on the short
-APB nets is what kept those pins near -1.2 ps. The check must be corrected
-to read the tables as a timer does, and ``views`` stays a miss until it
-passes in a whole run.
+read them at the constraints' load alone, which left out the block's own
+wire. The same offset on the short APB nets is what kept those pins near
+-1.2 ps, inside the tolerance.
+
+The check now adds the pin's capacitance to the load. ``make check-views
+check-views-bad``, run again after r09 on the same views and the same block
+timing, gave these worst differences on the outputs (ps, late then early):
+
+=============== ================ ================ ================ ================
+Outputs         r09, SS          r09, FF          corrected, SS    corrected, FF
+=============== ================ ================ ================ ================
+east            -11.17, -11.40   -5.47, -5.64     0.88, -0.29      0.45, -0.19
+APB             -0.99, -1.19     -0.43, -0.50     0.12, -0.20      0.09, -0.08
+misses          707              660              0                0
+=============== ================ ================ ================ ================
+
+The inputs and clock trees gave the same figures as in r09.
 
 The models' setup and hold figures include the on-chip derates, but not the
 clock uncertainty. Their clock-to-output arcs and clock tree paths are
@@ -234,16 +246,11 @@ only those faults::
    MISS g_lane[2].u_lane.u_lane_rst to g_lane[2].u_lane.g_entry[0].u_gate.u_icg/ENA: no setup path, as if false-pathed
 
 The reset check gave 21 misses, all on lane 2's synchronizer. The views'
-faults did not run in r09, so we ran the commands of ``check-views-bad`` by
-hand afterwards on the r09 views and block timing, in a scratch folder.
-The abstract check named the moved pin alone. The model check named the
-changed arc, but beside the 707 east misses above, so the target as it
-stands would fail on its count of misses until the check reads the output
-arcs correctly::
+faults did not run in r09. With the corrected check, run after r09 on the
+r09 views, each of them was found alone::
 
    MISS pins: rxl_data2[7] shapes differ, DEF [('M4', 0, 47808, 84, 47832)], LEF [('M4', 0, 47760, 84, 47784)]
    MISS north: tx_valid setup rise: model -16.30 ps, block -36.30 ps
-   model ss: 2136 arcs, 708 misses
 
 Not checked
 -----------
@@ -251,9 +258,8 @@ Not checked
 - The models only at zero slew and at the constraints' loads, and only at
   SS and FF. The other table points, the input pin capacitances and the
   limits were not compared.
-- The clock-to-output arcs in the check itself. They agree only as read by
-  hand, and the check passes none of the east pins until it is corrected.
-- The views' seeded faults within a whole run, which only ran by hand.
+- The corrected model check and the views' seeded faults within a whole
+  sign-off run. Both ran only on their own after r09.
 - The reset and ``scan_out`` arcs of the models, and the minimum period and
   pulse width arcs.
 - The timing of the reset paths in ``func``, which was taken on r07 only.
