@@ -68,6 +68,22 @@ within 0.9 ps (worst ``eq_data[151]``, late), and the moved pin and the
 changed arc of the seeded faults are still found. The models were right;
 only the check changed.
 
+Release run
+-----------
+
+``signoff run --release -j 6`` on commit cc4c408, after the model check's
+fix and with the records of this run, on the same layout:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1763 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS belukha_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars pass and the figures lie within 2% of those recorded here.
+Our own ``global-route`` check still fails, so the release is not signed
+off.
+
 Figures
 -------
 
