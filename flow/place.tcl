@@ -35,6 +35,41 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength [$group getInsts]] output row registers in the east strip"
 
+# Registers at the macros' outputs
+# Each macro's read word is registered next to its pins. Left free, the placer drew these
+# registers towards the logic that reads them, up to 77 um away, and the read words then crossed
+# the macro row on M6, the one horizontal layer over the macros, where they overflowed at the
+# pin edges. Each macro's output registers are held in the 6 um beyond the strip that its pins
+# keep (below), along the macro's height.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set x0 [expr {[$box xMin] - 9 * $dbu}]
+        set x1 [expr {[$box xMin] - 3 * $dbu}]
+    } else {
+        set x0 [expr {[$box xMax] + 3 * $dbu}]
+        set x1 [expr {[$box xMax] + 9 * $dbu}]
+    }
+    set name "read_[string map {\\ {} [ _ ] _ . _} [$inst getName]]"
+    set pin_region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $pin_region $x0 [$box yMin] $x1 [$box yMax]
+    set pin_group [odb::dbGroup_create $pin_region $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                $pin_group addInst [$load getInst]
+            }
+        }
+    }
+    puts "place: [llength [$pin_group getInsts]] registers held at the pins of [$inst getName]"
+}
+
 # Pin edges
 # Each macro's pins leave on M4 through the 3 um beside its pin edge. A soft blockage keeps
 # global placement out of that strip, where the pins' own wires take most of the tracks, and
@@ -57,40 +92,52 @@ foreach inst [$block getInsts] {
 # density of 0.5, under the 0.65 that the tool would take, spreads them into the east strip and
 # the columns between the macros, which also leaves those columns room for the hold buffers that
 # the macros' pins need.
-global_placement -timing_driven -density 0.5
+set_global_routing_layer_adjustment M2-M7 0.25
+global_placement -timing_driven -routability_driven -routability_max_density 0.6 -routability_target_rc_metric 0.9 -density 0.5
 
 # Padding from the congestion map
-# A trial global route with the routing stage's layer settings finds the gcell edges over
-# capacity. Every cell within 10 um of one keeps two free sites on each side, and placement goes
-# on from where it stands, so that those areas thin out while the rest keeps its places.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $stage_dir/congestion_trial.rpt
-set edges {}
-if {[file exists $stage_dir/congestion_trial.rpt]} {
-    set file [open $stage_dir/congestion_trial.rpt]
+# Trial global routes find the gcell edges over capacity, judged with a reserve of 30%, five
+# points over the routing stage's, for the clock trees and the repair buffers still to come.
+# Every cell within 10 um of such an edge keeps two free sites on each side, and placement goes
+# on from where it stands. This repeats until the trial route is clean, at most four rounds.
+set_global_routing_layer_adjustment M2-M7 0.30
+set padded {}
+set reach [expr {10 * $dbu}]
+for {set round 1} {$round <= 4} {incr round} {
+    with_output_to_variable log {
+        global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion_trial_$round.rpt
+    }
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+        error "place: the trial global route printed no congestion table"
+    }
+    if {$overflow == 0} {
+        puts "place: trial route $round clean"
+        break
+    }
+    set file [open $stage_dir/congestion_trial_$round.rpt]
     set edges [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
     close $file
-}
-set reach [expr {10 * $dbu}]
-set padded {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    foreach {match x0 y0 x1 y1} $edges {
-        if {$x > $x0 * $dbu - $reach && $x < $x1 * $dbu + $reach &&
-            $y > $y0 * $dbu - $reach && $y < $y1 * $dbu + $reach} {
-            lappend padded [$inst getName]
-            break
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $padded [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach {match x0 y0 x1 y1} $edges {
+            if {$x > $x0 * $dbu - $reach && $x < $x1 * $dbu + $reach &&
+                $y > $y0 * $dbu - $reach && $y < $y1 * $dbu + $reach} {
+                dict set padded [$inst getName] 1
+                incr added
+                break
+            }
         }
     }
+    puts "place: trial route $round, $overflow tracks over capacity, $added more cells padded"
+    set_placement_padding -instances [dict keys $padded] -left 2 -right 2
+    global_placement -incremental -timing_driven -routability_driven -routability_max_density 0.6 \
+        -routability_target_rc_metric 0.9 -density 0.5
 }
-puts "place: [expr {[llength $edges] / 5}] gcell edges over capacity, [llength $padded] cells padded"
-if {[llength $padded]} {
-    set_placement_padding -instances $padded -left 2 -right 2
-    global_placement -incremental -timing_driven -density 0.5
-}
+set_global_routing_layer_adjustment M2-M7 0.25
 write_db $stage_dir/global.odb
 
 # Scan chains, by the places just found

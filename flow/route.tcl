@@ -15,7 +15,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Global routes
-global_route_counted $stage_dir congestion
+# Routed for capacity, without weights from slack: the south band's horizontal tracks are nearly
+# full, and timing-driven routing, which gives the nets of least slack their direct routes first,
+# left two to three times the edges over capacity (seven placements compared, runs/r10). The
+# repair below and detailed routing take timing up again on these routes. The setting holds for
+# the incremental route after repair as well.
+global_route_counted $stage_dir congestion -critical_nets_percentage 0
 estimate_parasitics -global_routing
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt

@@ -109,9 +109,9 @@ proc route_report {stage_dir name value} {
 # the total of the router's congestion table, goes to route.txt, where the sign-off script holds
 # it to zero. The router's marker file is no count, because a route that leaves no overflow
 # keeps the markers of an earlier one in it.
-proc global_route_counted {stage_dir name} {
+proc global_route_counted {stage_dir name args} {
     with_output_to_variable log {
-        global_route -congestion_report_file $stage_dir/$name.rpt -verbose
+        global_route -congestion_report_file $stage_dir/$name.rpt -verbose {*}$args
     }
     puts $log
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
