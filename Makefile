@@ -73,9 +73,9 @@ CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 ECO_DONE := $(ECO_DIR)/done.$(ECO_KEY)
 
-# The final layout is the ECO's where the ECO has run on this routed database or is asked for in
-# the same call, else the route's.
-WITH_ECO := $(or $(wildcard $(ECO_DONE)),$(filter eco,$(MAKECMDGOALS)))
+# The final layout is the ECO's: repair on the routed database's extracted wires mends what
+# detailed routing left.
+WITH_ECO := 1
 FINAL_FROM := $(if $(WITH_ECO),$(ECO_DIR),$(ROUTE_DIR))
 FINAL_KEY := $(call key,flow/final.tcl flow/stream.py scripts/layout_picture.py,$(if $(WITH_ECO),$(ECO_KEY),$(ROUTE_KEY)))
 VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))

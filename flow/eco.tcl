@@ -54,7 +54,8 @@ dict for {name net} $touched {
     }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+# The incremental global route is held to no overflow, as the routing stage's are.
+global_route_counted $stage_dir congestion -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1
 route_report $stage_dir drc_violations $stage_dir/drc.rpt

@@ -12,7 +12,7 @@ check equivalence-final make equivalence EQUIVALENCE_NETLIST=build/final/belukha
     EQUIVALENCE_DIR=build/6_equivalence_final
 check scan-shift make scan-shift NETLIST=build/final/belukha_ec.v SCAN_CHAINS=build/7_cts/scan_chains.txt
 check reset-x make reset-x reset-x-bad
-check global-route scripts/check_routes.sh build/8_route/route.txt
+check global-route scripts/check_routes.sh build/8_route/route.txt build/9_eco/route.txt
 check views make check-views check-views-bad
 check lanes make check-lanes-bad
 check resets make check-resets check-resets-bad
