@@ -82,47 +82,64 @@ are placed below the chain's own first and last flop.
 Placement
 ---------
 
-Nothing but the output row is fenced. Its 193 registers are held by a
-region over the east strip below the macros (x 247.68 to 261.20 um), where
-the estimate buses and the sample path meet next to the equalizer's pins.
-Other cells may share the strip. Before r08 the placer put the output row in
-the middle of the south band, where those buses crossed the slots' own
-wiring.
+Two kinds of register are held by regions. The output row's 193 registers
+stand over the east strip below the macros (x 247.68 to 261.20 um), where
+the estimate buses and the sample path meet next to the equalizer's pins;
+before r08 the placer put them in the middle of the south band, where those
+buses crossed the slots' own wiring. Each macro's read registers (128 for a
+profile macro, 98 for a history copy) stand in the 6 um just beyond its pin
+strip, along the macro's height. Left free, the placer drew them towards the
+logic that reads them, up to 77 um from their pins, and the read words then
+crossed the macro row on M6, the only horizontal layer over the macros.
+Other cells may share both kinds of region.
 
 Global placement aims at a density of 0.5, under the 0.65 the placer would
 take, because the slots' datapaths fill the south band and its horizontal
-tracks run short first. At 0.5 the slots and the locator spread into the
-columns and the east strip, which also leaves the columns room for the hold
-buffers that the macros' pins need. A trial global route after global
-placement then marks the gcell edges over capacity, and every cell within
-10 um of one keeps two free sites on each side while placement goes on from
-where it stands (25 edges and 5,645 padded cells in r08).
+tracks run short first. It also looks at global routes as it goes and
+swells the cells where they crowd, aiming at 90% of the routing capacity.
+Trial global routes then judge the placement with a reserve of 30% of each
+layer, five points over the routing stage's, for the clock trees and repair
+buffers still to come. Every cell within 10 um of an edge over that capacity
+keeps two free sites on each side, and placement goes on from where it
+stands, until a trial route is clean or after four rounds (r11: 12, 5 and 2
+tracks, then clean; 17,475 padded cells).
 
 Soft blockages keep global placement out of the 3 um beside each macro's pin
 edge, where the pins' own M4 wires take most of the tracks. Repair and
 legalization may still put buffers and registers there, at the pins.
 
-The utilization is 58.4% after legalization and 59.7% in the final layout
-(r08). Global routing of r08 still leaves 30 tracks over the platform's
-reserve, mostly on M6 along the pin edges of the profile macros. Detailed
-routing clears them.
+Global routing weighs capacity only, not slack: in this band timing-driven
+routing left two to three times the edges over capacity (``runs/r10``).
+In r11 it ends with no track over the 25% reserve before repair, after it
+and in the ECO's incremental route. The count moves with the placement: on
+four other placement seeds the same flow leaves 3, 0, 4 and 2 tracks.
+
+The utilization is 59.5% in the final layout (r11).
 
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps
-every 16.2 um for each net. The M7 straps are the block's supply pins, and M8
-and M9 stay free for the top's grid. The macros' M4 rails meet the M5 straps.
-The vias between M6 and M7 use a 78 nm cut pitch, because the stock arrays
-put the cuts 34 nm apart against the 45 nm rule.
+M1 and M2 carry the rails, and the rails end on M3 straps: one 0.09 um strap
+for each net every 5.4 um. The M3 straps meet M6 straps, a pair every
+10.8 um, and M5 straps every 5.4 um join M6 and the macros' M4 rails. M7
+straps every 16.2 um for each net are the block's supply pins, and M8 and M9
+stay free for the top's grid. The vias between M6 and M7 use a 78 nm cut
+pitch, because the stock arrays put the cuts 34 nm apart against the 45 nm
+rule.
+
+The platform's grid joins the rails to the M5 straps instead, through a
+stack of vias at every rail. Their M3 and M4 pads leave each strap's gcell
+column about two thirds of its horizontal M4 tracks, and those columns held
+every edge over capacity that was left once the macros' read registers stood
+at their pins (``runs/r10``). With the rails on M3, M4 carries pads only
+where the M3 and M6 straps cross (992 stacks).
 
 Sign-off computes the static drop at TT and the nominal 0.7 V, with the
 power of the bench's workload run and 6 mW in each macro, and each net held
 ideal along its 16 M7 strap pins. The budget of 3% is therefore 21 mV per
-rail. A macro's current reaches an M7 strap within 8 um, so most of the drop
-is in the cells' own rails and the M5/M6 mesh. In r08 the worst drop is
-13.5 mV (1.93%) on ``VDD``, at the top of the column between ``hist2`` and
-``hist3``.
+rail. In r11 the worst drop is 13.4 mV (1.91%) on ``VDD``. With the M5 and
+M6 straps both 10.8 um apart and the rails on M5 (r10) it was 18.6 mV
+(2.66%).
 
 Clocks
 ------
@@ -136,8 +153,7 @@ of the period) of the clock's mean arrival. The transmit tap's registers
 stand under the north pins, in the history writer's column, and the output
 row in the east strip, both far from the root at the north centre. The tree
 is therefore balanced to bring them near its mean rather than near its root.
-In r08 the farthest port register, one of the transmit tap's, lies 31.1 ps
-from the mean at SS.
+In r11 the farthest port register lies 8.2 ps from the mean at SS.
 
 Each lane clock enters on the west edge among its own 49 pins and drives a
 small tree over that lane's capture register and elastic buffer, 448 flops
@@ -163,12 +179,12 @@ Every flop becomes a scan flop after the floorplan. There are 20 chains, none
 crossing a clock domain:
 
 ========== ============== ================ ===============================
-Chains     Clock          Flops per chain  Leaves visited (r08)
+Chains     Clock          Flops per chain  Leaves visited (r11)
 ========== ============== ================ ===============================
-0 to 3     ``rxl_clkN``   448              45 to 66
-4          ``apb_clk``    94               10
-5 to 18    ``core_clk``   715              32 to 56
-19         ``core_clk``   714              31
+0 to 3     ``rxl_clkN``   448              55 to 58
+4          ``apb_clk``    94               9
+5 to 18    ``core_clk``   715              36 to 56
+19         ``core_clk``   714              41
 ========== ============== ================ ===============================
 
 The chains are stitched after global placement. The core's flops are cut
@@ -180,9 +196,10 @@ After the clock trees are built, each chain keeps its flops and its ends but
 is reordered to run through one leaf net of its tree at a time, nearest leaf
 first and nearest flop first within a leaf. A link between flops on two
 leaves sees the skew and the derated part of both branches, so in r07 most
-links needed a hold buffer in shift at FF. In r08 the chains change leaf 857
-times, and the strings of hold buffers that pad only a scan input fell from
-3,171 to 464. The lengths and leaves of every chain are in
+links needed a hold buffer in shift at FF. In r08 the chains changed leaf
+857 times, and the strings of hold buffers that pad only a scan input fell
+from 3,171 to 464; in r11 they change leaf 907 times and 475 such strings
+remain. The lengths and leaves of every chain are in
 ``build/7_cts/scan_chains.txt``.
 
 ``scan_en`` gets a buffer tree of its own, with leaf buffers over 12 um

@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze. Pin positions and every figure marked with a run,
-such as r08, come from the current layout and will move when it is rebuilt.
+such as r11, come from the current layout and will move when it is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
 
@@ -65,8 +65,9 @@ The straps follow from the core, which is fixed with the outline, so they do
 not move with the layout. The block leaves M8 and M9 empty for the top's
 grid. The top must run M8 straps of both nets across the block and drop
 M7-M8 vias onto every strap of its net, with M9 above. Inside, the straps
-feed M5 and M6 straps at a 5.4 um pitch and the M1 and M2 rails of the rows,
-and the macros' M4 rails meet the M5 straps. The current that the top's grid
+feed M6 straps (a pair every 10.8 um), which feed M3 straps that the M1 and
+M2 rails of the rows meet (one for each net every 5.4 um), and M5 straps
+every 5.4 um that the macros' M4 rails meet. The current that the top's grid
 must carry is in the figures below.
 
 Layers
@@ -76,9 +77,9 @@ Layers
 Layer      Use in the block                                                 Open to the top
 ========== ================================================================ =====================
 M1         rails and the cells' own pins                                    no
-M2, M3     signals (M2 also rails)                                          no
+M2, M3     signals (M2 also rails, M3 also supply straps at 5.4 um)         no
 M4         signals, clocks, west and east pins, the macros' pins and rails  no
-M5, M6     signals, clocks, supply straps at 5.4 um                         no
+M5, M6     signals, clocks, supply straps at 5.4 um (M5) and 10.8 um (M6)   no
 M7         signals, clocks, the supply pins                                 no
 M8, M9     nothing                                                          grid and routing
 ========== ================================================================ =====================
@@ -296,9 +297,9 @@ Not checked
 -----------
 
 - Part of sign-off's comparison of the RTL with the final netlist. It proves
-  every output and all but 130 of 39,169 compare points. The other 130, bits
-  of the slots' step products, showed no difference in 64 random runs of
-  20,000 cycles (r08).
+  every output and all but 125 of 39,169 compare points. The other 125, bits
+  of the slots' step products, rest on 20,000 random cycles of simulation
+  that showed no difference (r11).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -321,7 +322,8 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08), at their centres in um from the lower left corner:
+Pins (r08, and the same in r11, whose floorplan stage is r08's), at their
+centres in um from the lower left corner:
 
 ========= ===================================================================
 Edge      Positions
@@ -338,27 +340,28 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r08, ps). Insertion is the latest arrival at any register with the
+Clocks (r11, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 278.1 / 172.7     230.0 / 136.9 37.6 / 31.7
-``rxl_clk0``   448    161.5 / 95.9      146.7 / 86.2  7.1 / 7.1
-``rxl_clk1``   448    153.0 / 92.5      139.4 / 83.5  4.1 / 5.7
-``rxl_clk2``   448    149.6 / 89.9      136.5 / 81.4  2.9 / 4.6
-``rxl_clk3``   448    143.9 / 87.2      130.5 / 77.4  4.8 / 6.9
-``apb_clk``    94     \-                79.8 / 44.9   1.8 / 2.0
+``core_clk``   10,724 272.9 / 163.1     233.7 / 138.5 34.8 / 22.8
+``rxl_clk0``   448    141.1 / 86.0      126.8 / 76.1  5.7 / 6.7
+``rxl_clk1``   448    144.2 / 85.8      131.6 / 77.8  3.7 / 4.4
+``rxl_clk2``   448    149.7 / 89.6      136.3 / 81.2  2.5 / 3.2
+``rxl_clk3``   448    136.2 / 82.1      124.0 / 74.0  4.3 / 4.3
+``apb_clk``    94     \-                99.6 / 57.2   1.0 / 1.8
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 27.8 ps (SS) and 23.8 ps (FF) from their clock's
-mean arrival, the farthest being a register of the transmit tap on
-``core_clk``. A lane's data-minus-clock delay spreads over at most 6.6 ps
-(SS) and 3.9 ps (FF) (r08).
+Port registers lie at most 8.2 ps (SS) and 10.2 ps (FF) from their clock's
+mean arrival, the farthest being ``g_slot[2].u_slot.entry[2][2][10]`` on
+``core_clk``. A
+lane's data-minus-clock delay spreads over at most 2.9 ps (SS) and 2.3 ps
+(FF) (r11).
 
-Scan chains (r08):
+Scan chains (r11):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -369,23 +372,25 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r08):
+Sign-off (r11):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +46.8 ps
-hold slack, worst (FF)                       +5.4 ps
-port register from mean clock arrival (SS)   31.1 ps, on ``core_clk``
-power, workload run (TT)                     129.4 mW
-power of each macro, model and 6 mW          9.1 to 9.3 mW (model 3.1 to 3.3 mW),
-                                             73.2 mW for the eight
-supply current at 0.7 V                      185 mA a net, about 11.6 mA a strap
-static IR drop, ``VSS`` / ``VDD``            1.83% (12.8 mV) / 1.93% (13.5 mV)
-worst IR drop                                north edge at x = 208.2, between two
-                                             macros, under the transmit pins
-DRC windows checked                          92 of 459
-DRC markers not judged                       44,554 in 13 rules
-cells placed                                 90,296
-utilization                                  59.7%
+setup slack, worst (SS, ``func``)            +35.2 ps
+hold slack, worst (FF)                       +5.5 ps
+port register from mean clock arrival (SS)   7.0 ps, on ``core_clk``
+power, workload run (TT)                     127.8 mW
+power of each macro, model and 6 mW          9.1 to 9.2 mW (model 3.1 to 3.2 mW),
+                                             73.1 mW for the eight
+supply current at 0.7 V                      183 mA a net, about 11.4 mA a strap
+static IR drop, ``VSS`` / ``VDD``            1.91% (13.4 mV) / 1.91% (13.4 mV)
+worst IR drop                                ``VDD`` at (186.2, 76.4) under
+                                             ``hist1``; ``VSS`` at (218.0, 163.1)
+                                             beside ``hist3``
+DRC windows checked                          92 of 459, and 92 others in a
+                                             second draw
+DRC markers not judged                       40,413 in 12 rules
+cells placed                                 89,190
+utilization                                  59.5%
 ============================================ =====================================

@@ -6,7 +6,8 @@ One row for each run that decided something. Timing is at SS in mode
 for placement rows, sign-off's extracted timing for sign-off rows. Hold is
 the worst over SS, TT and FF. Overflow is global routing's count of gcell
 edges over capacity, or from r08 on the tracks over capacity in the
-router's own table; DRC is the router's violations, then sign-off's DRC
+router's own table (from r10 the most of the routing stage's and the ECO's
+routes); DRC is the router's violations, then sign-off's DRC
 items. Area is the cell area with the macros (synthesis), or the die.
 
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
@@ -21,6 +22,8 @@ r06 whole sign-off       +31.3    0        +5.6          286 edges 0; pass die 4
 r07 whole sign-off       +31.8    0        +4.9          354 edges 0; pass 90,001 placed; die 43,802 um2 ``r07_signoff.rst``
 r08 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,296 placed; die 43,802 um2 ``r08_congestion.rst``
 r09 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,296 placed; die 43,802 um2 ``r09_signoff.rst``
+r10 whole sign-off       +39.7    0        -6.1          0 tracks  0; pass 88,892 placed; die 43,802 um2 ``r10_global_route.rst``
+r11 whole sign-off       +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of the last whole run, written by
