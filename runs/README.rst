@@ -24,7 +24,8 @@ r08 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,29
 r09 whole sign-off       +46.8    0        +5.4          30 tracks 0; pass 90,296 placed; die 43,802 um2 ``r09_signoff.rst``
 r10 whole sign-off       +39.7    0        -6.1          0 tracks  0; pass 88,892 placed; die 43,802 um2 ``r10_global_route.rst``
 r11 whole sign-off       +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
+r12 release sign-off     +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
-``signoff.csv`` holds the figures of the last whole run, written by
-``signoff run --record``.
+``signoff.csv`` holds the figures of r11, written by ``signoff run --record``;
+r12's release run compared its figures with them.

@@ -1,5 +1,5 @@
-r11: whole sign-off of the clean-routing layout
-===============================================
+r11 and r12: whole sign-off of the clean-routing layout
+=======================================================
 
 ``make signoff SIGNOFF_ARGS="--record -j 6"`` on commit 60b113a: the flow
 from the power grid to the views had been built for this commit's inputs
@@ -31,6 +31,7 @@ Our own checks
 
 ::
 
+   PASS signoff
    PASS equivalence-final
    PASS scan-shift
    PASS reset-x
@@ -54,8 +55,37 @@ The check was first seen to fail on a hand-made ECO report with 2 tracks
 and on one without the figure. ``docs`` failed on one malformed table in
 ``runs/r10_global_route.rst``, which was being written in the working tree
 while the run went on and is not part of commit 60b113a. With the table
-mended, the check passes on all 20 documents. The whole run is repeated on
-the commit that carries these records.
+mended, the check passes on all 20 documents. The whole run was repeated as r12
+on the commit that carries these records (below).
+
+r12: the same layout with the release bars
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS="--release -j 6"`` on commit ad60030, which adds
+these records and the documents to 60b113a and changes no input of the
+flow, so no stage was built again. The sign-off command ran with the release
+bars and compared its figures with r11's record:
+
+::
+
+   PASS  slack        36 of 36 items passed, 661 s
+   PASS  rtl          7 of 7 items passed, 963 s
+   PASS  drc          3 of 3 items passed, 1513 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS belukha_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS signoff
+   PASS equivalence-final
+   PASS scan-shift
+   PASS reset-x
+   PASS global-route
+   PASS views
+   PASS lanes
+   PASS resets
+   PASS docs
+   signoff: 9 passed, 0 failed
+
+Its figures equal r11's (setup +35.2 ps, hold +5.5 ps, 127.8 mW, 853 mm).
 
 DRC on other windows
 --------------------
