@@ -91,9 +91,14 @@ foreach inst [$block getInsts] {
 # The slots' datapaths fill the south band, whose horizontal tracks run short first. A target
 # density of 0.5, under the 0.65 that the tool would take, spreads them into the east strip and
 # the columns between the macros, which also leaves those columns room for the hold buffers that
-# the macros' pins need.
+# the macros' pins need. Placement also looks at global routes as it goes and swells the cells
+# where they crowd, until the routes ask for at most 80% of the capacity that the routing stage
+# will have: the south band's horizontal tracks are near full while the vertical layers are
+# half used, and the clock trees and repair still add cells. At 90% five placement seeds left 0
+# to 4 tracks over capacity at the routing stage, at 80% 0 to 2 (runs/r10).
 set_global_routing_layer_adjustment M2-M7 0.25
-global_placement -timing_driven -routability_driven -routability_max_density 0.6 -routability_target_rc_metric 0.9 -density 0.5
+global_placement -timing_driven -routability_driven -routability_max_density 0.6 \
+    -routability_target_rc_metric 0.8 -density 0.5
 
 # Padding from the congestion map
 # Trial global routes find the gcell edges over capacity, judged with a reserve of 30%, five
@@ -135,7 +140,7 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "place: trial route $round, $overflow tracks over capacity, $added more cells padded"
     set_placement_padding -instances [dict keys $padded] -left 2 -right 2
     global_placement -incremental -timing_driven -routability_driven -routability_max_density 0.6 \
-        -routability_target_rc_metric 0.9 -density 0.5
+        -routability_target_rc_metric 0.8 -density 0.5
 }
 set_global_routing_layer_adjustment M2-M7 0.25
 write_db $stage_dir/global.odb
