@@ -8,7 +8,7 @@ was under way, and were worked through the same way. The tables keep each
 fault that was shown with a failing case, the fix that went into the
 specification, and the bench run (*belukha_ec testbench*, Runs) or flow run
 (the run records in ``runs/``) that covers it. Status is that of sign-off run
-r11 (commit 60b113a), whose bench check ran all twelve runs on the RTL and
+r13 (commit 0c64a8d), whose bench check ran all twelve runs on the RTL and
 whose gate simulation ran them on both netlists.
 
 Review of the plan
@@ -34,7 +34,7 @@ Review of the plan
        load together at s + 5 of the first strobe that finds all flags set,
        and are checked at every later strobe.
      - bench ``lanes``, ``resets``
-     - passes (r11)
+     - passes (r13)
    * - 2
      - With the slot sums in a registered chain, the loop delay differs per
        slot (6 down to 3 cycles); at 2mu = 0.05 with four slots the delayed
@@ -44,7 +44,7 @@ Review of the plan
        loop is four cycles for every slot. The specification states the
        loop and its margin.
      - bench ``adapt``, ``workload``
-     - passes (r11)
+     - passes (r13)
    * - 3
      - Slots read ahead of ``eq_data`` and the locator after it, so their
        delay ranges differ by about 170 lags, and a copy of exactly 12,288
@@ -55,7 +55,7 @@ Review of the plan
        residual arrives; the writer's last word is bypassed. Delays are held
        to 1..12,284 and lags to 0..12,287.
      - bench ``range``
-     - passes (r11)
+     - passes (r13)
    * - 4
      - Right after reset a short scan with the search enabled ranks power-up
        contents of the profile macros, and windows at the top lags integrate
@@ -65,7 +65,7 @@ Review of the plan
        the scanned words; a window starts only once the history covers it;
        unwritten history is invalid and contributes zero.
      - bench ``search``, ``range``; gate simulation from random starts
-     - passes (r11, bench and gatesim)
+     - passes (r13, bench and gatesim)
    * - 5
      - A second scan sees cancelled echoes as weak, reloads every slot with
        weaker lags and clears the tables, so the strong echoes return.
@@ -73,7 +73,7 @@ Review of the plan
      - Slots are marked free or in use. The search skips bins near a slot in
        use and loads only free slots.
      - bench ``search``
-     - passes (r11)
+     - passes (r13)
    * - 6
      - Tables and register banks behind closed clock gates keep random
        contents through a synchronous reset, and a table clear is lost the
@@ -82,7 +82,7 @@ Review of the plan
      - Every clock gate enable is ORed with its domain's reset and with every
        clear aimed at its registers.
      - bench ``exact`` (slot load with adaptation off); four-state reset check
-     - passes (r11)
+     - passes (r13)
    * - 7
      - A tree built for 80 ps of skew puts the north input registers near the
        root and the east row late, so port registers miss the 45 ps bound to
@@ -91,7 +91,7 @@ Review of the plan
      - The trees place port registers and each lane's capture column near
        the clock's mean arrival; our own clock script reports the offsets.
      - sign-off ``clocks``; ``scripts`` clock report
-     - passes (r11): worst port register 7.0 ps from the mean at SS
+     - passes (r13): worst port register 6.4 ps from the mean at SS
    * - 8
      - At 24 lags a window is one and a half profile words and the macro has
        no write mask, so a scan of an odd window leaves or corrupts half a
@@ -99,13 +99,13 @@ Review of the plan
      - medium
      - At 24 lags windows run in pairs.
      - bench ``search`` (partial scan with an odd first window)
-     - passes (r11)
+     - passes (r13)
    * - 9
      - Early/late tracking needs symbols outside the 26 of the taps.
      - low
      - The reader selects 28 symbols.
      - bench ``drift``
-     - passes (r11)
+     - passes (r13)
    * - 10
      - The slot's datapath is larger than planned, so the size rule would pick
        ``LAGS`` by estimate error.
@@ -120,7 +120,7 @@ Review of the plan
      - The core reset is synchronized into ``apb_clk`` and the bridge answers
        at once with ``apb_slverr``.
      - bench ``resets``
-     - passes (r11)
+     - passes (r13)
 
 Found during design
 -------------------
@@ -148,7 +148,7 @@ Found during design
        and b select the same entry in two or three tables. The specification
        states the gains and the departure from the requirements.
      - bench ``patterns``
-     - passes (r11)
+     - passes (r13)
    * - 13
      - The first search fills every free slot with noise bins, since it has
        no threshold, so a later strong echo finds no free slot.
@@ -156,7 +156,7 @@ Found during design
      - A detection threshold, ``SEARCH_CFG.threshold``, scaled by 8k for the
        window length. A pass that finds nothing ends the search.
      - bench ``search`` (noise-only channel)
-     - passes (r11)
+     - passes (r13)
    * - 14
      - A slot marked free keeps cancelling, so its echo looks weak to the
        next search and a weaker echo takes the slot.
@@ -164,4 +164,4 @@ Found during design
      - A free slot is inactive: its estimate is zero, it neither adapts nor
        tracks, and clearing ``in_use`` clears its tables.
      - bench ``search``
-     - passes (r11)
+     - passes (r13)

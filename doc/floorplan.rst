@@ -96,13 +96,16 @@ Other cells may share both kinds of region.
 Global placement aims at a density of 0.5, under the 0.65 the placer would
 take, because the slots' datapaths fill the south band and its horizontal
 tracks run short first. It also looks at global routes as it goes and
-swells the cells where they crowd, aiming at 90% of the routing capacity.
+swells the cells where they crowd, until the routes ask for at most 80% of
+the routing capacity: the band's horizontal tracks run short while the
+vertical layers are half used, and the clock trees and repair still add
+cells.
 Trial global routes then judge the placement with a reserve of 30% of each
 layer, five points over the routing stage's, for the clock trees and repair
 buffers still to come. Every cell within 10 um of an edge over that capacity
 keeps two free sites on each side, and placement goes on from where it
-stands, until a trial route is clean or after four rounds (r11: 12, 5 and 2
-tracks, then clean; 17,475 padded cells).
+stands, until a trial route is clean or after four rounds (r13: 21, 4, 4
+and 10 tracks in four rounds; 23,862 padded cells).
 
 Soft blockages keep global placement out of the 3 um beside each macro's pin
 edge, where the pins' own M4 wires take most of the tracks. Repair and
@@ -110,11 +113,11 @@ legalization may still put buffers and registers there, at the pins.
 
 Global routing weighs capacity only, not slack: in this band timing-driven
 routing left two to three times the edges over capacity (``runs/r10``).
-In r11 it ends with no track over the 25% reserve before repair, after it
+In r13 it ends with no track over the 25% reserve before repair, after it
 and in the ECO's incremental route. The count moves with the placement: on
-four other placement seeds the same flow leaves 3, 0, 4 and 2 tracks.
+four other placement seeds the same flow leaves 0, 0, 0 and 2 tracks.
 
-The utilization is 59.5% in the final layout (r11).
+The utilization is 59.8% in the final layout (r13).
 
 Power grid
 ----------
@@ -137,9 +140,9 @@ where the M3 and M6 straps cross (992 stacks).
 Sign-off computes the static drop at TT and the nominal 0.7 V, with the
 power of the bench's workload run and 6 mW in each macro, and each net held
 ideal along its 16 M7 strap pins. The budget of 3% is therefore 21 mV per
-rail. In r11 the worst drop is 13.4 mV (1.91%) on ``VDD``. With the M5 and
-M6 straps both 10.8 um apart and the rails on M5 (r10) it was 18.6 mV
-(2.66%).
+rail. In r13 the worst drop is 14.0 mV (1.99%) on ``VDD``, at the south
+edge of ``hist1``. With the M5 and M6 straps both 10.8 um apart and the rails
+on M5 (r10) it was 18.6 mV (2.66%).
 
 Clocks
 ------
@@ -153,7 +156,8 @@ of the period) of the clock's mean arrival. The transmit tap's registers
 stand under the north pins, in the history writer's column, and the output
 row in the east strip, both far from the root at the north centre. The tree
 is therefore balanced to bring them near its mean rather than near its root.
-In r11 the farthest port register lies 8.2 ps from the mean at SS.
+In r13 the farthest port register lies 6.4 ps from the mean at SS
+(sign-off).
 
 Each lane clock enters on the west edge among its own 49 pins and drives a
 small tree over that lane's capture register and elastic buffer, 448 flops
@@ -179,12 +183,12 @@ Every flop becomes a scan flop after the floorplan. There are 20 chains, none
 crossing a clock domain:
 
 ========== ============== ================ ===============================
-Chains     Clock          Flops per chain  Leaves visited (r11)
+Chains     Clock          Flops per chain  Leaves visited (r13)
 ========== ============== ================ ===============================
-0 to 3     ``rxl_clkN``   448              55 to 58
-4          ``apb_clk``    94               9
-5 to 18    ``core_clk``   715              36 to 56
-19         ``core_clk``   714              41
+0 to 3     ``rxl_clkN``   448              43 to 52
+4          ``apb_clk``    94               5
+5 to 18    ``core_clk``   715              31 to 51
+19         ``core_clk``   714              33
 ========== ============== ================ ===============================
 
 The chains are stitched after global placement. The core's flops are cut
@@ -198,7 +202,7 @@ first and nearest flop first within a leaf. A link between flops on two
 leaves sees the skew and the derated part of both branches, so in r07 most
 links needed a hold buffer in shift at FF. In r08 the chains changed leaf
 857 times, and the strings of hold buffers that pad only a scan input fell
-from 3,171 to 464; in r11 they change leaf 907 times and 475 such strings
+from 3,171 to 464; in r13 they change leaf 800 times and 449 such strings
 remain. The lengths and leaves of every chain are in
 ``build/7_cts/scan_chains.txt``.
 

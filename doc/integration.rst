@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze. Pin positions and every figure marked with a run,
-such as r11, come from the current layout and will move when it is rebuilt.
+such as r13, come from the current layout and will move when it is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
 
@@ -297,9 +297,9 @@ Not checked
 -----------
 
 - Part of sign-off's comparison of the RTL with the final netlist. It proves
-  every output and all but 125 of 39,169 compare points. The other 125, bits
+  every output and all but 129 of 39,169 compare points. The other 129, bits
   of the slots' step products, rest on 20,000 random cycles of simulation
-  that showed no difference (r11).
+  that showed no difference (r13).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -322,7 +322,7 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r11, whose floorplan stage is r08's), at their
+Pins (r08, and the same in r13, whose floorplan stage is r08's), at their
 centres in um from the lower left corner:
 
 ========= ===================================================================
@@ -340,28 +340,27 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r11, ps). Insertion is the latest arrival at any register with the
+Clocks (r13, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 272.9 / 163.1     233.7 / 138.5 34.8 / 22.8
-``rxl_clk0``   448    141.1 / 86.0      126.8 / 76.1  5.7 / 6.7
-``rxl_clk1``   448    144.2 / 85.8      131.6 / 77.8  3.7 / 4.4
-``rxl_clk2``   448    149.7 / 89.6      136.3 / 81.2  2.5 / 3.2
-``rxl_clk3``   448    136.2 / 82.1      124.0 / 74.0  4.3 / 4.3
-``apb_clk``    94     \-                99.6 / 57.2   1.0 / 1.8
+``core_clk``   10,724 288.8 / 172.9     255.4 / 151.6 27.0 / 17.8
+``rxl_clk0``   448    141.6 / 85.7      128.5 / 76.9  3.8 / 4.2
+``rxl_clk1``   448    145.0 / 88.4      131.9 / 79.4  4.1 / 3.7
+``rxl_clk2``   448    151.7 / 92.2      137.9 / 82.6  4.2 / 5.3
+``rxl_clk3``   448    122.6 / 72.5      110.4 / 65.0  3.1 / 2.9
+``apb_clk``    94     \-                80.9 / 45.4   1.9 / 1.6
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 8.2 ps (SS) and 10.2 ps (FF) from their clock's
-mean arrival, the farthest being ``g_slot[2].u_slot.entry[2][2][10]`` on
-``core_clk``. A
-lane's data-minus-clock delay spreads over at most 2.9 ps (SS) and 2.3 ps
-(FF) (r11).
+Port registers lie at most 7.0 ps (SS) and 4.9 ps (FF) from their clock's
+mean arrival by our figures, and 6.4 ps (SS) by sign-off's, the farthest on
+``core_clk``. A lane's data-minus-clock delay spreads over at most 2.6 ps
+(SS) and 2.4 ps (FF) (r13).
 
-Scan chains (r11):
+Scan chains (r13):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -372,25 +371,23 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r11):
+Sign-off (r13):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +35.2 ps
-hold slack, worst (FF)                       +5.5 ps
-port register from mean clock arrival (SS)   7.0 ps, on ``core_clk``
-power, workload run (TT)                     127.8 mW
+setup slack, worst (SS, ``func``)            +28.9 ps
+hold slack, worst (FF)                       +5.7 ps
+port register from mean clock arrival (SS)   6.4 ps, on ``core_clk``
+power, workload run (TT)                     129.2 mW
 power of each macro, model and 6 mW          9.1 to 9.2 mW (model 3.1 to 3.2 mW),
                                              73.1 mW for the eight
-supply current at 0.7 V                      183 mA a net, about 11.4 mA a strap
-static IR drop, ``VSS`` / ``VDD``            1.91% (13.4 mV) / 1.91% (13.4 mV)
-worst IR drop                                ``VDD`` at (186.2, 76.4) under
-                                             ``hist1``; ``VSS`` at (218.0, 163.1)
-                                             beside ``hist3``
-DRC windows checked                          92 of 459, and 92 others in a
-                                             second draw
-DRC markers not judged                       40,413 in 12 rules
-cells placed                                 89,190
-utilization                                  59.5%
+supply current at 0.7 V                      185 mA a net, about 11.5 mA a strap
+static IR drop, ``VSS`` / ``VDD``            1.99% (13.9 mV) / 1.99% (14.0 mV)
+worst IR drop                                both nets at (185.0, 76.4), at the
+                                             south edge of ``hist1``
+DRC windows checked                          92 of 459
+DRC markers not judged                       37,393 in 11 rules
+cells placed                                 90,465
+utilization                                  59.8%
 ============================================ =====================================

@@ -64,6 +64,7 @@ same, capacity cut at each hot gcell, routed again T 1 to 520  diverged; dropped
 same, without timing weights                       U 0         seeds 2 and 3: 4, 1; commit be7ce97
 commit be7ce97, seeds 4 and 5                      U 19, 41    not robust
 \+ rails to M3 straps, M3 to M6; M5 at 5.4 um      U 0         seeds 2 to 5: 3, 0, 4, 2; commit 60b113a
+\+ routability ratio 0.8 in placement              U 0         seeds 2 to 5: 0, 0, 0, 2; commit 0c64a8d
 ================================================== =========== ==========================================================
 
 Timing weights: over the seven placements routed both ways, the route
@@ -113,4 +114,8 @@ half the M5 and M6 straps. Wire 847 mm (913 in r09), setup +39.7 ps, power
 127.6 mW.
 
 Both findings went into the next run: the ECO stage is part of every build,
-and the grid of the last trial row replaces the sparser M5 and M6 straps.
+and the grid of the next-to-last trial row replaces the sparser M5 and M6
+straps (r11, ``r11_signoff.rst``). The last row lowers the share of the
+routing capacity that placement lets the routes ask for from 90% to 80%,
+since the band's horizontal tracks run short while the vertical layers are
+half used; it is r13's flow (``r13_signoff.rst``).

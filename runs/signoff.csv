@@ -5,17 +5,17 @@ belukha_ec,bench_latency_max,8
 belukha_ec,bench_latency_min,8
 belukha_ec,bench_latency_trials,100
 belukha_ec,bench_samples_per_cycle,24
-belukha_ec,cell_area_um2,13575.5
+belukha_ec,cell_area_um2,13699
 belukha_ec,core_area_um2,41964.2
 belukha_ec,die_area_um2,43801.7
 belukha_ec,excepted_endpoints,2368
 belukha_ec,exceptions,34
-belukha_ec,hold_slack_ns,0.005539
+belukha_ec,hold_slack_ns,0.005685
 belukha_ec,latency_spread_cycles,0
 belukha_ec,max_delays_ns,1.35
 belukha_ec,period_ns,0.9035
-belukha_ec,power_mw,127.823
-belukha_ec,setup_slack_ns,0.035167
+belukha_ec,power_mw,129.19
+belukha_ec,setup_slack_ns,0.028912
 belukha_ec,synth_cells,77779
 belukha_ec,timed_endpoints,52936
-belukha_ec,wire_length_um,852997
+belukha_ec,wire_length_um,856307
