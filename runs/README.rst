@@ -26,6 +26,8 @@ r10 whole sign-off       +39.7    0        -6.1          0 tracks  0; pass 88,89
 r11 whole sign-off       +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
 r12 release sign-off     +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
 r13 whole sign-off       +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
+r14 release sign-off     +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
-``signoff.csv`` holds the figures of r13, written by ``signoff run --record``.
+``signoff.csv`` holds the figures of r13, written by ``signoff run --record``;
+r14's release run compared its figures with them.

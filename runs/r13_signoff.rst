@@ -1,5 +1,5 @@
-r13: routes asked for 80% of the capacity, whole sign-off
-=========================================================
+r13 and r14: routes asked for 80% of the capacity, whole sign-off
+=================================================================
 
 r11's flow routed without overflow at the placer's default seed, but on
 four other seeds the routing stage's first global route left 3, 0, 4 and 2
@@ -60,6 +60,23 @@ then the sign-off command in 26 minutes on 6 cores, then our own checks.
 The run wrote ``runs/signoff.csv``. DRC ran on the run's own draw of
 windows only; the r11 layout had passed five draws (``r11_signoff.rst`` and
 below).
+
+r14: the same layout with the release bars
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS="--release -j 6"`` on commit c8ccde5, which adds
+r13's records and documents to 0c64a8d and changes no input of the flow, so
+no stage was built again:
+
+::
+
+   PASS  slack        36 of 36 items passed, 650 s
+   PASS  drc          3 of 3 items passed, 1516 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS belukha_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 9 passed, 0 failed
+
+All eight of our own checks passed again, and the figures equal r13's.
 
 Figures
 -------
