@@ -180,45 +180,55 @@ $(FINAL_DONE): | $(if $(WITH_ECO),$(ECO_DONE),$(ROUTE_DONE))
 	cp $(FINAL_DIR)/layout.png doc/layout.png
 	$(call stage_end,$(FINAL_DIR),$@)
 
-# Hand-off views. Each corner's timing model is written in a session of its own, from constraints
-# without the input drivers, which the model would otherwise count into every arc.
-$(VIEWS_DONE): | $(FINAL_DONE)
-	$(call stage_begin,$(VIEWS_DIR))
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+# Hand-off views of the final layout in one folder into another: $(call write_views,FINAL,VIEWS).
+# Each corner's timing model is written in a session of its own, from constraints without the
+# input drivers, which the model would otherwise count into every arc.
+define write_views
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/model.sdc
 	for corner in ss ff; do \
-		INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_$$corner.spef \
-		SDC_FILE=$(VIEWS_DIR)/model.sdc STAGE_DIR=$(VIEWS_DIR) VIEW=timing_model CORNER=$$corner \
-		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log_$$corner.txt 2>&1 \
-		|| { tail -n 20 $(VIEWS_DIR)/log_$$corner.txt; exit 1; }; \
+		INPUT_DB=$(1)/$(DESIGN).odb SPEF_FILE=$(1)/$(DESIGN)_$$corner.spef \
+		SDC_FILE=$(2)/model.sdc STAGE_DIR=$(2) VIEW=timing_model CORNER=$$corner \
+		$(call layout,flow/views.tcl) > $(2)/log_$$corner.txt 2>&1 \
+		|| { tail -n 20 $(2)/log_$$corner.txt; exit 1; }; \
 	done
 	for mode in func shift; do \
-		INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ss.spef \
-		SDC_FILE=constraints/$$mode.sdc STAGE_DIR=$(VIEWS_DIR) VIEW=$$mode CORNER=ss \
-		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log_$$mode.txt 2>&1 \
-		|| { tail -n 20 $(VIEWS_DIR)/log_$$mode.txt; exit 1; }; \
+		INPUT_DB=$(1)/$(DESIGN).odb SPEF_FILE=$(1)/$(DESIGN)_ss.spef \
+		SDC_FILE=constraints/$$mode.sdc STAGE_DIR=$(2) VIEW=$$mode CORNER=ss \
+		$(call layout,flow/views.tcl) > $(2)/log_$$mode.txt 2>&1 \
+		|| { tail -n 20 $(2)/log_$$mode.txt; exit 1; }; \
 	done
-	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb STAGE_DIR=$(VIEWS_DIR) VIEW=abstract \
-		$(call layout,flow/views.tcl) > $(VIEWS_DIR)/log.txt 2>&1 || { tail -n 20 $(VIEWS_DIR)/log.txt; exit 1; }
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
-	cp $(FINAL_DIR)/$(DESIGN)_ss.spef $(FINAL_DIR)/$(DESIGN)_ff.spef $(VIEWS_DIR)/
-	rm $(VIEWS_DIR)/model.sdc
+	INPUT_DB=$(1)/$(DESIGN).odb STAGE_DIR=$(2) VIEW=abstract \
+		$(call layout,flow/views.tcl) > $(2)/log.txt 2>&1 || { tail -n 20 $(2)/log.txt; exit 1; }
+	cp $(1)/$(DESIGN).gds $(1)/$(DESIGN).v $(2)/
+	cp $(1)/$(DESIGN)_ss.spef $(1)/$(DESIGN)_ff.spef $(2)/
+	rm $(2)/model.sdc
+endef
+
+$(VIEWS_DONE): | $(FINAL_DONE)
+	$(call stage_begin,$(VIEWS_DIR))
+	$(call write_views,$(FINAL_DIR),$(VIEWS_DIR))
 	$(call stage_end,$(VIEWS_DIR),$@)
 
-# Figures of the final layout at SS and FF, with extracted parasitics. Every figure is printed
-# before the check fails on a missed target.
+# Figures of a final layout at SS and FF, with extracted parasitics:
+# $(call layout_figures,FINAL,OUT_DIR,SYNTHESIZED_NETLIST). Every figure is printed before the
+# check fails on a missed target.
+define layout_figures
+	rm -rf $(2) && mkdir -p $(2)
+	INPUT_DB=$(1)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ss CORNER_LIB_FILES="$(LIB_FILES)" \
+		SPEF_FILE=$(1)/$(DESIGN)_ss.spef OUTPUT_DIR=$(2) \
+		$(call layout,scripts/clock_figures.tcl) > $(2)/log_ss.txt 2>&1 \
+		|| { tail -n 20 $(2)/log_ss.txt; exit 1; }
+	INPUT_DB=$(1)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ff CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
+		SPEF_FILE=$(1)/$(DESIGN)_ff.spef OUTPUT_DIR=$(2) \
+		$(call layout,scripts/clock_figures.tcl) > $(2)/log_ff.txt 2>&1 \
+		|| { tail -n 20 $(2)/log_ff.txt; exit 1; }
+	tclsh scripts/figures.tcl $(2)
+	python3 scripts/cell_breakdown.py $(3) $(1)/$(DESIGN).v > $(2)/cells.txt
+	cat $(2)/cells.txt
+endef
+
 figures: $(FINAL_DONE)
-	rm -rf $(FIGURES_DIR) && mkdir -p $(FIGURES_DIR)
-	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ss CORNER_LIB_FILES="$(LIB_FILES)" \
-		SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ss.spef OUTPUT_DIR=$(FIGURES_DIR) \
-		$(call layout,scripts/clock_figures.tcl) > $(FIGURES_DIR)/log_ss.txt 2>&1 \
-		|| { tail -n 20 $(FIGURES_DIR)/log_ss.txt; exit 1; }
-	INPUT_DB=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) CORNER=ff CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
-		SPEF_FILE=$(FINAL_DIR)/$(DESIGN)_ff.spef OUTPUT_DIR=$(FIGURES_DIR) \
-		$(call layout,scripts/clock_figures.tcl) > $(FIGURES_DIR)/log_ff.txt 2>&1 \
-		|| { tail -n 20 $(FIGURES_DIR)/log_ff.txt; exit 1; }
-	tclsh scripts/figures.tcl $(FIGURES_DIR)
-	python3 scripts/cell_breakdown.py $(SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).v > $(FIGURES_DIR)/cells.txt
-	cat $(FIGURES_DIR)/cells.txt
+	$(call layout_figures,$(FINAL_DIR),$(FIGURES_DIR),$(SYNTH_DIR)/$(DESIGN).v)
 
 # Checks
 check-floorplan: $(PLACE_DONE)
@@ -241,23 +251,28 @@ check-floorplan-bad: $(PLACE_DONE)
 
 ci-flow: check-floorplan check-floorplan-bad
 
-# Equivalence of the placed netlist, or of EQUIVALENCE_NETLIST, with the RTL, in function: scan_en
-# is held at 0 and scan_out comes off both designs. The checker refuses paths through links, so it
-# runs in the real folder.
+# Equivalence of a netlist with the RTL, in function: scan_en is held at 0 and scan_out comes off
+# both designs. $(call prove_equal,OUT_DIR,NETLIST,RTL_FILES,SYNTHESIS_STAGES). The checker
+# refuses paths through links, so it runs in the real folder.
+define prove_equal
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call reference,$(1)/in/ref.v,$(3)) > $(1)/reference.log 2>&1
+	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;/ wire [19:0] scan_out;/' \
+		$(2) > $(1)/in/net.v
+	! grep -q 'output .*scan_out' $(1)/in/net.v
+	cp -r $(4) $(1)/in/stages
+	sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" $(equivalence_job) \
+		> $(1)/job.yaml
+	cd $$(realpath $(1)) && $(call equivalence,job.yaml) > log.txt 2>&1 \
+		|| { tail -n 20 log.txt; exit 1; }
+	tail -n 5 $(1)/log.txt
+endef
+
+# The placed netlist, or EQUIVALENCE_NETLIST
 EQUIVALENCE_NETLIST ?= $(PLACE_DIR)/$(DESIGN).v
 
 equivalence: $(PLACE_DONE)
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
-	$(call reference,$(EQUIVALENCE_DIR)/in/ref.v,$(RTL)) > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;/ wire [19:0] scan_out;/' \
-		$(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/net.v
-	! grep -q 'output .*scan_out' $(EQUIVALENCE_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
-	sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" $(equivalence_job) \
-		> $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && $(call equivalence,job.yaml) > log.txt 2>&1 \
-		|| { tail -n 20 log.txt; exit 1; }
-	tail -n 5 $(EQUIVALENCE_DIR)/log.txt
+	$(call prove_equal,$(EQUIVALENCE_DIR),$(EQUIVALENCE_NETLIST),$(RTL),$(SYNTH_DIR)/stages)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) \
