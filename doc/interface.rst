@@ -21,6 +21,20 @@ North and east
 pins on the rising edge of ``core_clk``. ``eq_data`` and ``eq_valid`` come
 straight from registers at the pins.
 
+Each sample of ``eq_data`` is saturated to -127..127, so the code -128 (0x80)
+is never sent. The table gives the sample for differences at the limits.
+Release 1.1 sent -128 for every difference of -128 or below.
+
+============================== ============= =============
+Sample minus estimates         1.2           1.1
+============================== ============= =============
+-129 or below                  -127 (0x81)   -128 (0x80)
+-128                           -127 (0x81)   -128 (0x80)
+-127                           -127 (0x81)   -127 (0x81)
+127                            127 (0x7F)    127 (0x7F)
+128 or above                   127 (0x7F)    127 (0x7F)
+============================== ============= =============
+
 ========================================= ==============================
 Event                                     Edge
 ========================================= ==============================

@@ -192,8 +192,13 @@ one of 46 at the 43rd. ``SLOT_STAT.covered`` is set once the history written
 since reset covers lag D + 170, or the whole history is written.
 
 The output row forms, for each sample, sample minus the four slots'
-estimates, saturated to -128..127. That is ``eq_data`` and also the residual
-that adaptation and the locator use. While ``eq_valid`` is low, ``eq_data`` is
+estimates, saturated symmetrically to -127..127: a difference of -128 or
+below gives -127, and one of 128 or above gives 127. With every slot free
+an input sample of -128 therefore leaves as -127. The code -128 never
+leaves the block, so the equalizer can negate any sample or take its
+magnitude without overflow. That is ``eq_data`` and also the residual that
+adaptation and the locator use. Release 1.1 saturated to -128..127, so a
+difference of -128 or below gave -128 there. While ``eq_valid`` is low, ``eq_data`` is
 zero and nothing adapts.
 
 Adaptation
