@@ -82,8 +82,8 @@ VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))
 FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
 VIEWS_DONE := $(VIEWS_DIR)/done.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn scan place cts route eco final views figures ci-flow check-floorplan \
-	check-floorplan-bad equivalence clean
+.PHONY: synth floorplan pdn scan place cts route eco final views figures hold-buffers ci-flow \
+	check-floorplan check-floorplan-bad equivalence clean
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -229,6 +229,21 @@ endef
 
 figures: $(FINAL_DONE)
 	$(call layout_figures,$(FINAL_DIR),$(FIGURES_DIR),$(SYNTH_DIR)/$(DESIGN).v)
+
+# Hold buffers of the final layout, classed by the ends that they pad, with the hold slack of
+# those ends with and without them (runs/r13_hold_buffers.rst)
+HOLD_DIR := $(BUILD)/hold
+
+hold-buffers:
+	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	for mode in func func_free shift; do \
+		HOLD_MODE=$$mode HOLD_LAYOUT=$(FINAL_DIR) HOLD_OUT=$(HOLD_DIR) \
+		$(call layout,scripts/hold_buffer_classes.tcl) > $(HOLD_DIR)/log_$$mode.txt 2>&1 \
+		|| { tail -n 20 $(HOLD_DIR)/log_$$mode.txt; exit 1; }; \
+	done
+	python3 scripts/hold_buffer_classes.py $(HOLD_DIR) \
+		--stages $(CTS_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).def \
+		| tee $(HOLD_DIR)/classes.txt
 
 # Checks
 check-floorplan: $(PLACE_DONE)
