@@ -68,6 +68,12 @@ foreach inst [$block getInsts] {
 
 # Fillers come out here and go back after routing. filler_placement names each filler after its
 # row and first site, so all but those where new cells stand return as they were.
+set start_fill [dict create]
+foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        dict set start_fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -174,6 +180,27 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
     FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# Fillers as they came back: the same name, cell and place, or not
+set kept 0
+set added_fill 0
+foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $start_fill [$inst getName]] && [dict get $start_fill [$inst getName]] eq $now} {
+        incr kept
+    } else {
+        incr added_fill
+    }
+}
+set report [open $stage_dir/fill.txt w]
+puts $report [format "fillers_start %d" [dict size $start_fill]]
+puts $report [format "fillers_kept %d" $kept]
+puts $report [format "fillers_gone %d" [expr {[dict size $start_fill] - $kept}]]
+puts $report [format "fillers_new %d" $added_fill]
+close $report
 route_report $stage_dir antenna_violations [check_antennas -report_file $stage_dir/antenna.txt]
 
 write_db $stage_dir/belukha_ec.odb
