@@ -76,8 +76,10 @@ $(ECO12_VIEWS_DONE): | $(ECO12_FINAL_DONE)
 
 # Own checks on the ECO's layout, as scripts/eco12_checks.sh runs them. Like the checks of 1.1
 # they read what is built and build nothing.
+# The proof takes the hints of the patched RTL's synthesis. With those of 1.1's, which pair the old
+# bit-0 nets with the old saturation, it was still searching after ten minutes.
 eco12-equivalence:
-	$(call prove_equal,$(ECO12_CHECK_DIR)/equivalence,$(ECO12_FINAL_DIR)/$(DESIGN).v,$(ECO12_RTL),$(SYNTH_DIR)/stages)
+	$(call prove_equal,$(ECO12_CHECK_DIR)/equivalence,$(ECO12_FINAL_DIR)/$(DESIGN).v,$(ECO12_RTL),$(ECO12_SYNTH_DIR)/stages)
 
 eco12-scan-shift:
 	$(call scan_shift,$(ECO12_FINAL_DIR)/$(DESIGN).v,$(ECO12_CHECK_DIR)/scan_shift)
@@ -95,17 +97,24 @@ eco12-figures:
 
 # The ECO leaves the abstract as it was: 1.2's LEF must equal 1.1's line for line. The check must
 # fail on 1.1's abstract with one pin moved.
+# The views of 1.1 are named here in full, so that a VIEWS_DIR given to the checks of the ECO's
+# views can't make the comparison read one file twice.
+ECO12_BASE_VIEWS_DIR := $(BUILD)/views
+
 eco12-abstract:
-	cmp $(VIEWS_DIR)/$(DESIGN).lef $(ECO12_VIEWS_DIR)/$(DESIGN).lef
+	test "$(abspath $(ECO12_BASE_VIEWS_DIR))" != "$(abspath $(ECO12_VIEWS_DIR))"
+	cmp $(ECO12_BASE_VIEWS_DIR)/$(DESIGN).lef $(ECO12_VIEWS_DIR)/$(DESIGN).lef
 	@echo "the abstract of 1.2 equals that of 1.1"
 
 eco12-abstract-bad:
 	rm -rf $(ECO12_CHECK_DIR)/abstract_bad && mkdir -p $(ECO12_CHECK_DIR)/abstract_bad
-	python3 tests/cases/views_faults.py $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	python3 tests/cases/views_faults.py $(ECO12_BASE_VIEWS_DIR)/$(DESIGN).lef \
+		$(ECO12_BASE_VIEWS_DIR)/$(DESIGN)_ss.lib \
 		$(ECO12_CHECK_DIR)/abstract_bad/$(DESIGN).lef $(ECO12_CHECK_DIR)/abstract_bad/$(DESIGN)_ss.lib
 	if $(MAKE) --no-print-directory eco12-abstract ECO12_VIEWS_DIR=$(ECO12_CHECK_DIR)/abstract_bad; then \
 		echo "the abstract comparison passed a LEF with a moved pin"; exit 1; fi
 	@echo "the abstract comparison found the moved pin"
 
-eco12-signoff: eco12 eco12-views
+# 1.1's views are built too, for the comparison of the abstracts.
+eco12-signoff: eco12 eco12-views views
 	scripts/eco12_checks.sh

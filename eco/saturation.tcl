@@ -149,11 +149,15 @@ foreach inst [$block getInsts] {
         error "eco: start cell $name changed from [dict get $start $name] to $now"
     }
 }
+# New cells, with their distance from the register that they feed (um, x plus y)
 set report [open $stage_dir/cells_added.txt w]
 foreach inst $added {
     lassign [$inst getLocation] x y
-    puts $report [format "%-20s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    regexp {^sat(\d+)_} [$inst getName] -> sample
+    lassign [[register [expr {$sample * $sample_bits}]] getLocation] register_x register_y
+    set distance [expr {double(abs($x - $register_x) + abs($y - $register_y)) / $dbu}]
+    puts $report [format "%-20s %-22s %9.3f %9.3f %6.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $distance]
 }
 close $report
 

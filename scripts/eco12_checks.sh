@@ -14,8 +14,9 @@ check eco12-equivalence-final make eco12-equivalence
 check eco12-scan-shift make eco12-scan-shift SCAN_CHAINS=build/7_cts/scan_chains.txt
 check eco12-reset-x make eco12-reset-x reset-x-bad
 check eco12-global-route scripts/check_routes.sh build/8_route/route.txt $eco/2_eco/route.txt
-check eco12-views make check-views check-views-bad eco12-abstract eco12-abstract-bad \
-    FINAL_DIR=$eco/final VIEWS_DIR=$eco/views HANDOFF_DIR=$eco/checks/views
+check eco12-views make check-views check-views-bad FINAL_DIR=$eco/final VIEWS_DIR=$eco/views \
+    HANDOFF_DIR=$eco/checks/views
+check eco12-abstract make eco12-abstract eco12-abstract-bad
 check eco12-lanes make eco12-figures check-lanes-bad FINAL_DIR=$eco/final HANDOFF_DIR=$eco/checks/views
 check eco12-resets make check-resets check-resets-bad FINAL_DIR=$eco/final HANDOFF_DIR=$eco/checks/views
 check docs scripts/check_docs.sh
