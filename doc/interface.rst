@@ -52,7 +52,9 @@ and back-to-back accesses 4, because the bridge starts a handshake only once
 the previous answer has gone. A profile read waits longer while the profile
 macros are busy. The testbench must not assume a fixed number of wait states.
 ``apb_slverr`` is valid with ``apb_ready`` high, and ``apb_ready`` is high
-whenever no transfer is on the bus.
+whenever no transfer is on the bus. ``apb_rdata`` changes only at an edge
+that raises ``apb_ready`` (an answer, or the bridge's reset), so it holds
+through every wait state.
 
 The bridge sees the core's reset through a two-stage synchronizer on
 ``apb_clk``. While it sees the core in reset, it completes an access in its
