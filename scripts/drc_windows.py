@@ -62,9 +62,14 @@ def read_drc_check(report):
             drawn, total = int(match.group(1)), int(match.group(2))
     if drawn is None:
         raise RunError(f"{report}: no note on the windows drawn")
-    layout = {path: digest for path, digest in data.get("inputs", {}).items() if path.endswith(".gds")}
+    # The layout is known by the DEF that the GDS is streamed from. A GDS streamed again carries
+    # new dates and so a new checksum, while the DEF stays the same.
+    inputs = data.get("inputs", {})
+    layout = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
     if not layout:
-        raise RunError(f"{report}: names no GDS among its inputs, so the layout is unknown")
+        layout = {path: digest for path, digest in inputs.items() if path.endswith(".gds")}
+    if not layout:
+        raise RunError(f"{report}: names no DEF or GDS among its inputs, so the layout is unknown")
     return data.get("verdict"), check, drawn, total, layout
 
 
@@ -282,7 +287,7 @@ def main():
     grid = runs[0]["grid"]
     for run in runs[1:]:
         if run["layout"] != runs[0]["layout"]:
-            print(f"error: {run['folder']} checked another GDS than {runs[0]['folder']}", file=sys.stderr)
+            print(f"error: {run['folder']} checked another layout than {runs[0]['folder']}", file=sys.stderr)
             print("union: not computed, the folders are of different layouts")
             return 1
         if run["grid"].die != grid.die or run["total"] != runs[0]["total"]:
