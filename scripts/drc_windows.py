@@ -65,11 +65,14 @@ def read_drc_check(report):
     # The layout is known by the DEF that the GDS is streamed from. A GDS streamed again carries
     # new dates and so a new checksum, while the DEF stays the same.
     inputs = data.get("inputs", {})
-    layout = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
-    if not layout:
-        layout = {path: digest for path, digest in inputs.items() if path.endswith(".gds")}
-    if not layout:
-        raise RunError(f"{report}: names no DEF or GDS among its inputs, so the layout is unknown")
+    streams = [path for path in inputs if path.endswith(".gds")]
+    if len(streams) != 1:
+        raise RunError(f"{report}: names {len(streams)} GDS files among its inputs, so the layout is unknown")
+    source = streams[0][:-len(".gds")] + ".def"
+    if source in inputs:
+        layout = {source: inputs[source]}
+    else:
+        layout = {streams[0]: inputs[streams[0]]}
     return data.get("verdict"), check, drawn, total, layout
 
 
