@@ -24,6 +24,15 @@ parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
+Release 1.2 changes only the saturation of ``eq_data``, to -127..127, by an
+ECO on this layout. ``make eco12-views`` writes its views, the same files,
+into ``build/eco12/views``. Its abstract equals that of 1.1 byte for byte,
+so the top's floorplan, pins and grid stay as they are. Its GDS, netlist
+(72 more cells beside the east row), parasitics and timing models are those
+of the ECO's layout, and the models are checked against its timing as for
+1.1. The equalizer can take every ``eq_data`` sample as a value of -127 to
+127.
+
 Outline and pins
 ----------------
 

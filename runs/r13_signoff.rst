@@ -122,3 +122,20 @@ With r11's own draw and seed 2, the r11 layout passed five draws. Which
 windows the draws shared was not counted. r13 changed the placement and the
 routes but not the grid or the cells' kinds, and was checked on its own run's
 draw only.
+
+Rebuild after release 1.2 (r18)
+-------------------------------
+
+The work on release 1.2 moved the shared parts of the sign-off configuration
+into an include and turned three Makefile recipes into macros, but left the
+stage scripts and their keys as they were. r18, ``make signoff
+SIGNOFF_ARGS="-j 6"`` in a fresh clone of commit 2c0fae6 with an empty build
+folder, rebuilt 1.1 from synthesis in 39 minutes::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS belukha_ec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=77779 ... cell_area_um2=13699 wire_length_um=8.5631e+05 power_mw=129.19 ... setup_slack_ns=0.028912 hold_slack_ns=0.005685 ...
+   signoff: 9 passed, 0 failed
+
+The figures are r13's. The lock check had no locked files beside the clone
+to compare with, so it was not applicable there.
