@@ -25,6 +25,18 @@ Before any layout work this gave the estimate of 72 cells: two NOR3 (d1 to
 d3, d4 to d6) and one AO31 for each of the 24 samples. The ECO's goal allows
 200.
 
+For sample *i* (0 to 23), with d0 to d7 the nets on the D pins of
+``u_output_row.eq_data[8i]`` to ``[8i+7]``:
+
+====================== ========================= ================================== ===================
+Cell                   Type                      Inputs                             Output net
+====================== ========================= ================================== ===================
+``sat<i>_nor_low``     ``NOR3x1_ASAP7_75t_SL``   d1, d2, d3                         ``sat<i>_low``
+``sat<i>_nor_high``    ``NOR3x1_ASAP7_75t_SL``   d4, d5, d6                         ``sat<i>_high``
+``sat<i>_ao_bit0``     ``AO31x2_ASAP7_75t_SL``   ``sat<i>_low``, ``sat<i>_high``,   ``sat<i>_bit0``, on
+                                                 d7 (AND), d0 (OR)                  bit 0's D pin
+====================== ========================= ================================== ===================
+
 The ECO stage
 -------------
 
