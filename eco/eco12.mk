@@ -26,12 +26,13 @@ ECO12_LAYOUT_DONE := $(ECO12_LAYOUT_DIR)/done.$(ECO12_LAYOUT_KEY)
 ECO12_FINAL_DONE := $(ECO12_FINAL_DIR)/done.$(ECO12_FINAL_KEY)
 ECO12_VIEWS_DONE := $(ECO12_VIEWS_DIR)/done.$(ECO12_VIEWS_KEY)
 
-.PHONY: eco12 eco12-views eco12-signoff eco12-equivalence eco12-scan-shift eco12-reset-x \
+.PHONY: eco12 eco12-sources eco12-views eco12-signoff eco12-equivalence eco12-scan-shift eco12-reset-x \
 	eco12-figures eco12-abstract eco12-abstract-bad
 
 # ECO database from a clean checkout: release 1.1's stages, then the ECO, and the synthesis of the
 # patched RTL that sign-off compares the ECO's netlist with
 eco12: $(ECO12_FINAL_DONE) $(ECO12_SYNTH_DONE)
+eco12-sources: $(ECO12_SRC_DONE)
 eco12-views: $(ECO12_VIEWS_DONE)
 
 # Patched sources. The copy's design.json names the copy's files.

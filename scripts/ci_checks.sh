@@ -8,18 +8,23 @@ source "$(dirname "$0")/check_runner.sh"
 # A sign-off run passes here on SIGNOFF PASS, OPEN or PARTIAL, and its report lines are shown.
 signoff_check() {
     local name=$1
-    shift
-    check "$name" signoff run signoff/belukha_ec.toml "$@" --out "$out/$name"
+    local config=$2
+    shift 2
+    check "$name" signoff run "$config" "$@" --out "$out/$name"
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' "$out/$name.log" || true
 }
 
-signoff_check function --only lock,design,bench,coverage,mutants
+signoff_check function signoff/belukha_ec.toml --only lock,design,bench,coverage,mutants
 check flow make ci-flow
 check equivalence make equivalence
-signoff_check early --early build/5_place/belukha_ec.def
+signoff_check early signoff/belukha_ec.toml --early build/5_place/belukha_ec.def
 check reset-x make reset-x reset-x-bad
 check docs scripts/check_docs.sh
 check scan-shift make scan-shift scan-shift-bad NETLIST=build/5_place/belukha_ec.v
+
+# Release 1.2: the patched sources in the ECO's configuration
+check eco12-sources make eco12-sources
+signoff_check eco12-function signoff/belukha_ec_eco12.toml --only lock,design,bench,coverage,mutants
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
