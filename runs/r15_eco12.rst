@@ -44,15 +44,16 @@ The ECO stage
 finds the 192 east row registers (``u_output_row.eq_data[*]``) and the nets
 on their D pins by query. It stops unless it finds exactly 192. The new
 cells take the SLVT flavour (``NOR3x1_ASAP7_75t_SL``, ``AO31x2_ASAP7_75t_SL``):
-with LVT cells a first trial left the changed endpoints at +14.3 ps in the
-flow's own timing, with SLVT at +22.0 ps.
+a trial of the stage with LVT cells, before the script was committed, left
+the changed endpoints at +14.3 ps in the flow's own timing, and SLVT gives
++22.0 ps there (+25.1 ps at sign-off).
 
 - Every cell of the start layout is recorded and set LOCKED, the new cells
   are put on their bit-0 register, and legalization moves only them to the
   nearest free sites. Measured from the register's origin (x plus y), the
   new cells lie 3.0 um away at the median, 52 of them within 4 um, and the
-  farthest, ``sat23_ao_bit0``, 5.5 um (``cells_added.txt``). The stage then stops if any
-  start cell's cell, place, orientation or status changed.
+  farthest, ``sat23_ao_bit0``, 5.5 um (``cells_added.txt``). The stage then
+  stops if any start cell's cell, place, orientation or status changed.
 - Fill is taken out before legalization and put back after detailed routing
   by the same command as in 1.1. It names each filler after its row and first
   site, so of 522,473 fillers 521,250 came back under their own name, cell and
