@@ -28,7 +28,7 @@ r12 release sign-off     +35.2    0        +5.5          0 tracks  0; pass 89,19
 r13 whole sign-off       +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 r14 release sign-off     +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 r15 ECO 1.2 sign-off     +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
-r16 DRC draws, 1.2       \-       \-       \-            \-        0 (14)  90,529 placed                 ``r16_drc_coverage.rst``
+r16 DRC draws, 1.2       \-       \-       \-            \-        0 (24)  90,529 placed                 ``r16_drc_coverage.rst``
 r17 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
 r18 whole sign-off, 1.1  +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``

@@ -182,7 +182,7 @@ in every cycle of a search's read period. They catch ten of the
 seventeen. The other seven were shown, by reading the RTL, to change
 nothing at the ports while the lanes keep the marker window and the master
 keeps the APB protocol, and ``tb/README.rst`` (in the patch) gives the
-reason for each kind. With the new bench, before r19:
+reason for each kind. With that bench (r19):
 
 ================== ================ ================ =================
 Draw               All modules      Control logic    Survivors
@@ -192,67 +192,35 @@ seed 2             28 of 30         19 of 20         2, argued
 seed 3             29 of 30         16 of 20         5, argued
 ================== ================ ================ =================
 
-Seeds 4 and 5, drawn after those tests on the final bench, found new
-survivors in unchanged logic: five with seed 4, which still passed its
-bars, and nine with seed 5, which failed the bar over all modules (25 of 30
-caught, 26 needed; control 16 of 20 passed). They lie in the reset
-synchronizers, the search's zone arithmetic, the history readers and
-writer, the register decode and the bridge, and got no test in this
-release (README, open items). Every draw finds a few such gaps, so the
-bench's catch rate over random draws lies near the bar of 85% over all
-modules. The 1.1 bench is frozen with release 1.1 and has at least the gaps
-that the 1.2 tests closed; the draws were not run on the 1.1 sources.
+Seeds 4 and 5, drawn after those tests, found new survivors in unchanged
+logic: five with seed 4, which still passed its bars, and nine with seed 5,
+which failed the bar over all modules (25 of 30 caught, 26 needed). A
+second round of tests went into the 1.2 bench: unmapped register addresses
+must end with ``apb_slverr``, slots are put in use while the history is
+still filling, two searches run beside a slot held at a delay with bits 6
+and 7 set and with a clamped first take, and a core reset loses lane 2's
+marker at the first strobe. They catch six of the fourteen. Six more were
+argued unobservable (``tb/README.rst``). One is observable and not caught: a
+lost late valid flag in slot 0's tracking sums changes the late sum by a
+few percent, which the bench's tracking thresholds (1.3 and 0.7 times the
+energy) do not resolve. One is not settled: the locator leaving its drain
+state a cycle early, which moves profile writes by a cycle and might shift
+the wait states of a colliding APB profile read, which the bench may not
+assume. With the final bench:
 
-Figures
--------
+================== ================ ================ ============================
+Draw               All modules      Control logic    Survivors
+================== ================ ================ ============================
+seed 4             29 of 30         19 of 20         2, argued
+seed 5             28 of 30         16 of 20         6: 1 observable, 1 open,
+                                                     4 argued
+own (no seed)      30 of 30         20 of 20         none
+================== ================ ================ ============================
 
-===================================== ============ ============
-Figure                                1.1 (r13)    1.2 (r15)
-===================================== ============ ============
-Setup slack, SS (ps)                  +28.9        +25.1
-Hold slack, FF (ps)                   +5.7         +5.7
-Placed cells                          90,457       90,529
-Cell area (um2)                       13,699       13,712
-Synthesized cells                     77,779       78,644
-Wire (um)                             856,307      856,733
-Power, TT (mW)                        129.19       129.27
-Static IR drop, worst rail            1.99%        1.99%
-core_clk skew, SS (ns)                0.0266       0.0264
-DRC violations (stock markers)        0 (37,393)   0 (37,420)
-===================================== ============ ============
-
-Clean checkout
---------------
-
-r17 is ``make eco12-signoff SIGNOFF_ARGS="-j 6"`` in a fresh clone of
-commit a7f0125 with an empty build folder: synthesis and every stage of
-1.1, the ECO, both releases' views, the sign-off command and our own
-checks, in 44 minutes. The ECO stage gave the same DEF as in r15, and the
-sign-off figures equal r15's record.
-
-::
-
-   PASS  frozen       6 of 6 items passed, 479 s
-   PASS  drc          3 of 3 items passed, 1865 s
-   PASS  mutants      2 of 2 items passed, 1938 s
-   PASS  goals        10 of 10 items passed, 0 s
-   PASS  record       22 of 22 items passed, 0 s
-   SIGNOFF PASS belukha_ec-eco12: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-
-   PASS eco12-signoff
-   PASS eco12-equivalence-final
-   PASS eco12-scan-shift
-   PASS eco12-reset-x
-   PASS eco12-global-route
-   PASS eco12-views
-   PASS eco12-abstract
-   PASS eco12-lanes
-   PASS eco12-resets
-   PASS docs
-   eco12 signoff: 10 passed, 0 failed
-
-The lock check found no locked files beside the clone to compare with, so it
-was not applicable there. In the working copy (r15) it passed.
+Every further draw found a few gaps, so the bench's catch rate over random
+draws lies near the bar of 85% over all modules. The 1.1 bench is frozen
+with release 1.1 and has at least the gaps that the 1.2 tests closed; the
+draws were not run on the 1.1 sources.
 
 Final run
 ---------

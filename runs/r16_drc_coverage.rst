@@ -24,34 +24,38 @@ report lies within it. It stops on a window whose deck did not finish, a
 window it cannot place, a count that disagrees with the run's note, or runs
 of different layouts (by the GDS checksum in each report). A copy of a run
 with one window log cut short made it stop, as it must. With the DEF it also
-tells the windows that hold standard cells from those over the macros.
+tells the windows that hold standard cells from those over the macros. The
+runs from seed 11 on read a GDS that was streamed again from the same DEF,
+with new dates and so a new checksum. The script knows a layout by the DEF
+beside the GDS, whose checksum every report gives, and a run of the 1.1
+layout beside one of 1.2 made it stop.
 
 Result
 ------
 
-The 1.2 layout was drawn 14 times: r15's own draw and seeds 2 to 13, 41
-(``scripts/drc_windows.py`` over the runs' folders, with the DEF)::
+Windows of the 1.2 layout were drawn in 24 runs: r15's own draw and seeds 2 to 19, 41 to
+45 (``scripts/drc_windows.py`` over the runs' folders, with the DEF)::
 
-   union: 330 of 459 windows (71.9%) over 14 runs
-   goal 90% needs 414 windows, 84 more
-   windows with standard cells: 343, drawn 306 (89.2%)
-   windows without a standard cell (over the macros or empty): 116, drawn 24
-   never drawn: 129
+   union: 346 of 459 windows (75.4%) over 24 runs
+   goal 90% needs 414 windows, 68 more
+   windows with standard cells: 343, drawn 316 (92.1%)
+   windows without a standard cell (over the macros or empty): 116, drawn 30
+   never drawn: 113
 
 Windows drawn after each run, in the order above:
 
 ::
 
-   92, 153, 197, 228, 244, 262, 281, 288, 300, 310, 316, 319, 326, 330
+   92, 153, 197, 228, 244, 262, 281, 288, 300, 310, 316, 319,
+   326, 326, 327, 331, 331, 332, 334, 337, 340, 342, 344, 346
 
 The die's south band, where the cells are, is nearly all drawn. The windows
 never drawn lie over the macro row and along the east edge, where column 26
-holds the pins and no cell. One window that holds
-cells of the ECO was never drawn: (25, 2), x 243.9 to 253.6 um and y 19.6 to
-29.4 um, with 4 of the 72 new cells. The other 68 lie in windows (25, 3) to
-(25, 7), which were drawn. The ECO stage's detailed routing found no
-violation anywhere on the die, (25, 2) included, but that is the router's
-own check and not the kit's deck.
+holds the pins and no cell. One window that holds cells of the ECO was never
+drawn: (25, 2), x 243.8 to 253.6 um and y 19.6 to 29.4 um, with 4 of the 72
+new cells. The other 68 lie in windows (25, 3) to (25, 7), which were drawn.
+The ECO stage's detailed routing found no violation anywhere on the die,
+(25, 2) included, but that is the router's own check and not the kit's deck.
 
 Every draw passed: no violation beyond the rules that stock blocks break
 too.
@@ -59,9 +63,10 @@ too.
 The draws are not uniform. Windows with standard cells are drawn far more
 often than the 116 windows without one, which lie over the eight macros
 (black boxes here, with only our straps and routes over them) or along the
-east edge: 24 of those were drawn. The runs add fewer and fewer
-windows, 10, 6, 3, 7 and 4 over the last five. At that rate the union would need many more draws than this release could run to reach 90% of the die
-(414 windows), so the goal is missed and stays open in the README.
+east edge: 30 of those were drawn. The runs add fewer and fewer windows, 3,
+3, 2, 2 and 2 over the last five. At that rate the union would need many
+more draws than this release could run to reach 90% of the die (414
+windows), so the goal is missed and stays open in the README.
 
 Windows never drawn
 -------------------
@@ -69,7 +74,6 @@ Windows never drawn
 ============ ====== ==============================
 Column, row  Cells  Box (um)
 ============ ====== ==============================
- 2, 10           0  (19.5, 97.8) - (29.3, 107.6)
  2, 12           0  (19.5, 117.4) - (29.3, 127.2)
  2, 13           0  (19.5, 127.2) - (29.3, 137.0)
  2, 14           0  (19.5, 137.0) - (29.3, 146.8)
@@ -89,7 +93,6 @@ Column, row  Cells  Box (um)
  6, 10           0  (58.5, 97.8) - (68.3, 107.6)
  6, 11           0  (58.5, 107.6) - (68.3, 117.4)
  6, 12           0  (58.5, 117.4) - (68.3, 127.2)
- 7,  8           0  (68.3, 78.3) - (78.0, 88.1)
  7, 11           0  (68.3, 107.6) - (78.0, 117.4)
  7, 12           0  (68.3, 117.4) - (78.0, 127.2)
  7, 13           0  (68.3, 127.2) - (78.0, 137.0)
@@ -98,24 +101,17 @@ Column, row  Cells  Box (um)
  7, 16           0  (68.3, 156.5) - (78.0, 166.3)
  8, 10           0  (78.0, 97.8) - (87.8, 107.6)
  8, 11           0  (78.0, 107.6) - (87.8, 117.4)
- 8, 12           0  (78.0, 117.4) - (87.8, 127.2)
  8, 13           0  (78.0, 127.2) - (87.8, 137.0)
  8, 14           0  (78.0, 137.0) - (87.8, 146.8)
  8, 15           0  (78.0, 146.8) - (87.8, 156.5)
  9, 10          24  (87.8, 97.8) - (97.5, 107.6)
  9, 13           3  (87.8, 127.2) - (97.5, 137.0)
- 9, 14           1  (87.8, 137.0) - (97.5, 146.8)
  9, 15           4  (87.8, 146.8) - (97.5, 156.5)
- 9, 16          12  (87.8, 156.5) - (97.5, 166.3)
-11,  9          71  (107.3, 88.1) - (117.0, 97.8)
 11, 11           6  (107.3, 107.6) - (117.0, 117.4)
 11, 12           3  (107.3, 117.4) - (117.0, 127.2)
-11, 13           9  (107.3, 127.2) - (117.0, 137.0)
 12,  9           0  (117.0, 88.1) - (126.8, 97.8)
 12, 10           0  (117.0, 97.8) - (126.8, 107.6)
-12, 11           0  (117.0, 107.6) - (126.8, 117.4)
 12, 13           0  (117.0, 127.2) - (126.8, 137.0)
-12, 14           0  (117.0, 137.0) - (126.8, 146.8)
 13,  9           0  (126.8, 88.1) - (136.6, 97.8)
 13, 10           0  (126.8, 97.8) - (136.6, 107.6)
 13, 11           0  (126.8, 107.6) - (136.6, 117.4)
@@ -139,12 +135,9 @@ Column, row  Cells  Box (um)
 15, 11           0  (146.3, 107.6) - (156.1, 117.4)
 15, 12           6  (146.3, 117.4) - (156.1, 127.2)
 15, 13          14  (146.3, 127.2) - (156.1, 137.0)
-15, 16          12  (146.3, 156.5) - (156.1, 166.3)
-16, 14         215  (156.1, 137.0) - (165.8, 146.8)
 17,  9           6  (165.8, 88.1) - (175.6, 97.8)
 17, 10           0  (165.8, 97.8) - (175.6, 107.6)
 17, 11           1  (165.8, 107.6) - (175.6, 117.4)
-17, 15          46  (165.8, 146.8) - (175.6, 156.5)
 17, 16          23  (165.8, 156.5) - (175.6, 166.3)
 18,  8           0  (175.6, 78.3) - (185.3, 88.1)
 18,  9           0  (175.6, 88.1) - (185.3, 97.8)
@@ -168,18 +161,15 @@ Column, row  Cells  Box (um)
 20, 12           0  (195.1, 117.4) - (204.8, 127.2)
 20, 13           0  (195.1, 127.2) - (204.8, 137.0)
 20, 14           0  (195.1, 137.0) - (204.8, 146.8)
-20, 15           0  (195.1, 146.8) - (204.8, 156.5)
 20, 16           0  (195.1, 156.5) - (204.8, 166.3)
 21,  9          37  (204.8, 88.1) - (214.6, 97.8)
 21, 11           4  (204.8, 107.6) - (214.6, 117.4)
 21, 12           7  (204.8, 117.4) - (214.6, 127.2)
 21, 13           5  (204.8, 127.2) - (214.6, 137.0)
-21, 14          11  (204.8, 137.0) - (214.6, 146.8)
 21, 15          30  (204.8, 146.8) - (214.6, 156.5)
 21, 16          27  (204.8, 156.5) - (214.6, 166.3)
 23,  9           0  (224.3, 88.1) - (234.1, 97.8)
 23, 15          34  (224.3, 146.8) - (234.1, 156.5)
-23, 16           3  (224.3, 156.5) - (234.1, 166.3)
 24,  9           0  (234.1, 88.1) - (243.8, 97.8)
 24, 10           0  (234.1, 97.8) - (243.8, 107.6)
 24, 11           0  (234.1, 107.6) - (243.8, 117.4)
@@ -197,7 +187,6 @@ Column, row  Cells  Box (um)
 26,  4           0  (253.6, 39.1) - (263.4, 48.9)
 26,  6           0  (253.6, 58.7) - (263.4, 68.5)
 26,  7           0  (253.6, 68.5) - (263.4, 78.3)
-26, 10         253  (253.6, 97.8) - (263.4, 107.6)
 ============ ====== ==============================
 
 Not checked
