@@ -32,10 +32,11 @@ r16 DRC draws, 1.2       \-       \-       \-            \-        0 (24)  90,52
 r17 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
 r18 whole sign-off, 1.1  +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
+r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r13 (``belukha_ec``) and of r15
 (``belukha_ec-eco12``), written by ``signoff run --record``; r14's release
-run, r17, r18 and r19 compared their figures with them. ``r13_hold_buffers.rst``
+run, r17, r18, r19 and r20 compared their figures with them. ``r13_hold_buffers.rst``
 classes the hold buffers of the r13 layout by the ends that they pad. r16's
 DRC entry gives the violations over its draws, and their number.

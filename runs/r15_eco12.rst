@@ -1,5 +1,5 @@
-r15, r17 and r19: release 1.2, symmetric saturation as an ECO
-==============================================================
+r15, r17, r19 and r20: release 1.2, symmetric saturation as an ECO
+===================================================================
 
 Release 1.1 sends -128 for every difference of -128 or below. Release 1.2
 saturates symmetrically to -127..127, so the equalizer can negate any sample
@@ -83,8 +83,8 @@ Timing of the changed paths
 The paths into the east row run through the carry-save sum and the final
 add. ``scripts/eco12_endpoints.py`` reads sign-off's timing facts of 1.1
 (r18, ``make signoff`` from a clean checkout, layout and figures of r13) and
-of 1.2 (r19; r15 and r17 gave the same), mode func, worst over the 24
-samples:
+of 1.2 (r20; r15, r17 and r19 gave the same), mode func, worst over the
+24 samples:
 
 ===== ============ ============ ============ ============
 D pin Setup SS     Setup SS     Hold FF      Hold FF
@@ -217,29 +217,33 @@ seed 5             28 of 30         16 of 20         6: 1 observable, 1 open,
 own (no seed)      30 of 30         20 of 20         none
 ================== ================ ================ ============================
 
+Seeds 2 and 3 drawn again on the final bench passed with the same
+survivors as in the first table.
+
 Every further draw found a few gaps, so the bench's catch rate over random
 draws lies near the bar of 85% over all modules. The 1.1 bench is frozen
 with release 1.1 and has at least the gaps that the 1.2 tests closed; the
 draws were not run on the 1.1 sources.
 
-Final run
----------
+Final runs
+----------
 
 r19 is ``make eco12-signoff SIGNOFF_ARGS="-j 6"`` in a fresh clone of
-commit 115b440, which holds the bench with the tests above, in 35 minutes.
-The layout, its figures and the record check were those of r17::
+commit 115b440 (the bench with the first round of tests), and r20 the same
+on commit 9a6f252 (the final bench), in 35 and 37 minutes. Both gave the
+layout and figures of r17. r20::
 
-   PASS  equiv        6 of 6 items passed, 240 s
-   PASS  frozen       6 of 6 items passed, 268 s
-   PASS  bench        20 of 20 items passed, 328 s
-   PASS  gatesim      24 of 24 items passed, 1404 s
+   PASS  bench        20 of 20 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 447 s
+   PASS  frozen       6 of 6 items passed, 468 s
+   PASS  gatesim      24 of 24 items passed, 1474 s
    PASS  mutants      2 of 2 items passed, 1746 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS belukha_ec-eco12: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    eco12 signoff: 10 passed, 0 failed
 
-The next commit, 7079d9d, changed only the text of ``tb/README.rst`` in the
-patch.
+Its own mutant draw: 49 caught, 1 hung (caught), 6 proved equivalent, 1 set
+aside. Later commits change only documents.
 
 Not checked
 -----------
