@@ -299,9 +299,6 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/frozen.mk
 
-# Release 1.2, an ECO on this layout
-include eco/eco12.mk
-
 .PHONY: test signoff
 
 # The test command: what CI runs on every landing

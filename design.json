@@ -84,7 +84,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=lanes +seed=2",
       "+test=lanes +seed=12 +trials=100",
       "+test=resets +seed=3",
       "+test=exact +seed=4",
@@ -94,7 +93,8 @@
       "+test=range +seed=8",
       "+test=search +seed=9",
       "+test=registers +seed=10",
-      "+test=track +seed=11"
+      "+test=track +seed=11",
+      "+test=saturation +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

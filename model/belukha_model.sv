@@ -297,9 +297,13 @@ package belukha_model;
     return (n / 2) % ADAPT_PAIRS;
   endfunction
 
-  // Output row: sample minus the four estimates, saturated
+  // Output row: sample minus the four estimates, saturated to -127..127.
+  // Unlike the ADC samples of sat8, the row never sends -128.
+  localparam int OUTPUT_MIN = -127;
+  localparam int OUTPUT_MAX = 127;
+
   function automatic int output_sample(int sample, int estimate_sum);
-    return sat8(longint'(sample) - estimate_sum);
+    return clamp(sample - estimate_sum, OUTPUT_MIN, OUTPUT_MAX);
   endfunction
 
   // Peak search over the scanned profile, one pass per free slot in slot order

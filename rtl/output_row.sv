@@ -80,15 +80,19 @@ module output_row
     assign sum_d   = csa_sum(sum_c, carry_c, carry_b);
     assign carry_d = csa_carry(sum_c, carry_c, carry_b);
 
-    // Final add and saturation to -128..127
+    // Final add and saturation to -127..127
+    // The code -128 is never sent, so the equalizer can negate any sample.
     logic [SUM_W-1:0] difference;
     logic             overflow;
+    logic             negative_limit;
 
-    assign difference = sum_d + carry_d;
-    assign overflow   = difference[SUM_W-1:SAMPLE_W-1] != {(SUM_W-SAMPLE_W+1){difference[SUM_W-1]}};
+    assign difference     = sum_d + carry_d;
+    assign overflow       = difference[SUM_W-1:SAMPLE_W-1] != {(SUM_W-SAMPLE_W+1){difference[SUM_W-1]}};
+    assign negative_limit = difference[SUM_W-1] && (overflow || difference[SAMPLE_W-2:0] == '0);
 
-    assign result[i*SAMPLE_W +: SAMPLE_W] = overflow ? {difference[SUM_W-1], {(SAMPLE_W-1){!difference[SUM_W-1]}}}
-                                                     : difference[SAMPLE_W-1:0];
+    assign result[i*SAMPLE_W +: SAMPLE_W] = negative_limit ? {1'b1, {(SAMPLE_W-2){1'b0}}, 1'b1}
+                                          : overflow       ? {1'b0, {(SAMPLE_W-1){1'b1}}}
+                                                           : difference[SAMPLE_W-1:0];
   end
 
   // Output register at the pins

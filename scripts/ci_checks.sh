@@ -22,9 +22,5 @@ check reset-x make reset-x reset-x-bad
 check docs scripts/check_docs.sh
 check scan-shift make scan-shift scan-shift-bad NETLIST=build/5_place/belukha_ec.v
 
-# Release 1.2: the patched sources in the ECO's configuration
-check eco12-sources make eco12-sources
-signoff_check eco12-function signoff/belukha_ec_eco12.toml --only lock,design,bench,coverage,mutants
-
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,8 +1,21 @@
-# Proof that the RTL equals in function the RTL frozen with the outline
+# Proof that the RTL equals in function the RTL frozen with the outline, with the one change made
+# since: release 1.2's symmetric saturation of eq_data
 
 FROZEN_COMMIT := 6521c28
 FROZEN_FILES = $(shell git ls-tree --name-only $(FROZEN_COMMIT) rtl/)
 FROZEN_RTL = $(filter %/belukha_pkg.sv,$(FROZEN_FILES)) $(filter-out %/belukha_pkg.sv,$(FROZEN_FILES))
+
+# The saturation change is the RTL part of release 1.2's patch, as it stands in the commit that
+# built 1.2. It is cut out of that patch and applied to the frozen files, and patch fails if it
+# does not apply exactly.
+SATURATION_COMMIT := 0a12d86
+SATURATION_PATCH := eco/saturation.patch
+define frozen_saturation
+	git show $(SATURATION_COMMIT):$(SATURATION_PATCH) \
+		| awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' > $(1)/saturation_rtl.patch
+	test "$$(grep -c '^diff --git' $(1)/saturation_rtl.patch)" -eq 1
+	patch -s --fuzz=0 -d $(1)/frozen_rtl -p2 < $(1)/saturation_rtl.patch
+endef
 FROZEN_DIR ?= $(BUILD)/equivalence_frozen
 FROZEN_FAULT_DIR ?= $(BUILD)/equivalence_frozen_bad
 
@@ -15,6 +28,7 @@ FROZEN_FAULT_DIR ?= $(BUILD)/equivalence_frozen_bad
 define frozen_netlist
 	mkdir -p $(1)/synth $(1)/frozen_rtl
 	for file in $(FROZEN_RTL); do git show $(FROZEN_COMMIT):$$file > $(1)/frozen_$$file || exit 1; done
+	$(call frozen_saturation,$(1))
 	@echo "== synthesis ($$(date +%T))"
 	$(call synthesize,$(1)/synth,$(2)) > $(1)/synth/log.txt 2>&1 \
 		|| { tail -n 20 $(1)/synth/log.txt; exit 1; }
@@ -39,8 +53,8 @@ endef
 # The checker refuses paths through links, so it runs in the real folder.
 frozen_proof = cd $$(realpath $(1)/$(2)) && $(call equivalence,job.yaml) > log.txt 2>&1
 
-# The netlist of the RTL is proved equal to the frozen RTL and to the RTL itself, which ties the
-# two together.
+# The netlist of the RTL is proved equal to the frozen RTL with the saturation change and to the
+# RTL itself, which ties the two together.
 equivalence-frozen:
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
 	$(call frozen_netlist,$(FROZEN_DIR),$(RTL))

@@ -50,6 +50,7 @@ class bench_base;
   int drop_by;
   int release_edge;
   int strobes_seen;
+  int rise_strobe;
   int rise_expected;
   int latency_min;
   int latency_max;
@@ -144,7 +145,7 @@ class bench_base;
     if (valid_state == ST_DROP || valid_state == ST_WAIT) begin
       if (valid_state == ST_WAIT && !in_core_reset && stim.strobe_at(c) && c >= release_edge) begin
         strobes_seen++;
-        if (strobes_seen == 2) rise_expected = c + LATENCY;
+        if (strobes_seen == rise_strobe) rise_expected = c + LATENCY;
       end
       if ((valid !== 1'b0 || eq !== '0) && !(valid_state == ST_WAIT && valid === 1'b1)) begin
         if (c <= drop_by)
@@ -155,8 +156,8 @@ class bench_base;
       end
       if (valid_state == ST_WAIT && valid === 1'b1) begin
         if (c != rise_expected)
-          fail($sformatf("eq_valid rose at cycle %0d, expected %0d (%0d cycles after the second strobe after reset)",
-                         c, rise_expected, LATENCY));
+          fail($sformatf("eq_valid rose at cycle %0d, expected %0d (%0d cycles after strobe %0d after reset)",
+                         c, rise_expected, LATENCY, rise_strobe));
         measure_latency(c, eq);
         valid_state = ST_ALIGNED;
       end else if (valid_state == ST_WAIT && c > rise_expected && !late_rise_reported) begin
@@ -185,8 +186,19 @@ class bench_base;
   // master drops a transfer there that the bridge has not yet seen reset.
   function void apb_side(int m, bit sel_applied);
     apb_cycle = m;
+    hold_read_data();
     if (sel_applied || m < 4 || m < apb_reset_cycle + 4) return;
     if (apb_ready !== 1'b1) fail($sformatf("apb_ready %b with no transfer on the bus", apb_ready));
+  endfunction
+
+  // apb_rdata changes only as an answer or the bridge's reset raises
+  // apb_ready, so it must hold through every wait state
+  logic [31:0] rdata_before;
+
+  function void hold_read_data();
+    if (apb_ready === 1'b0 && apb_rdata !== rdata_before)
+      fail($sformatf("apb_rdata changed from 0x%08x to 0x%08x in a wait state", rdata_before, apb_rdata));
+    rdata_before = apb_rdata;
   endfunction
 
   // Latency from the strobe edge to the eq_data edge of its marker word
@@ -197,7 +209,7 @@ class bench_base;
       if (!stim.strobe_at(c - d)) continue;
       same = 1;
       for (int i = 0; i < SAMPLES; i++)
-        if (signed8(int'(eq[8 * i +: 8])) != stim.sample_at(SAMPLES * (c - d + LATENCY) + i)) same = 0;
+        if (signed8(int'(eq[8 * i +: 8])) != output_sample(stim.sample_at(SAMPLES * (c - d + LATENCY) + i), 0)) same = 0;
       if (same) found = d;
     end
     if (found < 0) begin
@@ -225,10 +237,13 @@ class bench_base;
     trace_rows = row + 1;
   endfunction
 
+  // Captured words are kept as the output row passes them with every slot
+  // free, so a sample of -128 is kept as -127
   function void lane_capture(int lane, int lane_edge, logic [47:0] word);
     int entry = capture_count[lane] % CAPTURE_RING;
     capture_edge[lane][entry] = lane_edge;
-    capture_word[lane][entry] = word;
+    for (int k = 0; k < LANE_SAMPLES; k++)
+      capture_word[lane][entry][8 * k +: 8] = 8'(output_sample(signed8(int'(word[8 * k +: 8])), 0));
     capture_count[lane]++;
   endfunction
 
@@ -534,6 +549,7 @@ class bench_base;
     eq_check.release_near_edge = close_to_edge;
     valid_state = ST_WAIT;
     strobes_seen = 0;
+    rise_strobe = 2;
     rise_expected = NEVER;
     late_rise_reported = 0;
     for (int t = cycle + 3; t <= cycle + 8; t++) if (stim.strobe_at(t)) early = 1;

@@ -170,7 +170,8 @@ class stimulus;
     end
   endfunction
 
-  // Locator accumulator of lag l for a window of 2^k cycles of the periodic source
+  // Locator accumulator of lag l for a window of 2^k cycles of the periodic
+  // source, with every slot free
   function longint periodic_acc(int lag, int window_log2);
     longint sum = 0;
     int n;
@@ -179,7 +180,7 @@ class stimulus;
       for (int p = 0; p < SAMPLES; p += 6) begin
         n = SAMPLES * c + p;
         m = lag_symbol(n, lag);
-        sum += longint'(periodic_rx[c % 4][p]) * level(periodic_tx[(m / SAMPLES) % 4][m % SAMPLES]);
+        sum += longint'(output_sample(periodic_rx[c % 4][p], 0)) * level(periodic_tx[(m / SAMPLES) % 4][m % SAMPLES]);
       end
     return sum << (window_log2 - 2);
   endfunction

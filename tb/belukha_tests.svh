@@ -424,8 +424,56 @@ class bench_tests extends bench_base;
     wait_cycles(40);
     lane_status_check();
     reg_expect(REG_CTRL, 0);
+    outer_lane_faults();
+    late_marker_reset();
     if (latency_count < 11) fail($sformatf("latency measured %0d times", latency_count));
     if ($value$plusargs("trials=%d", trials)) lane_trials(trials);
+  endtask
+
+  // A lost marker on lane 3 and a late one on lane 0 set their errors alone
+  task outer_lane_faults();
+    int status;
+    int strobe = stim.next_strobe;
+    while (strobe < cycle + 8) begin
+      wait_cycles(4);
+      strobe = stim.next_strobe;
+    end
+    stim.fault_lane = '{3, 0, 0};
+    stim.fault_edge = '{strobe, strobe, strobe + 1};
+    stim.fault_value = '{0, 0, 1};
+    wait_cycle(strobe + 12);
+    reg_read(REG_STATUS, status);
+    if (((status >> 8) & 'hF) != 'b1001) fail($sformatf("align_error 0x%0x after faults on lanes 0 and 3", (status >> 8) & 'hF));
+    stim.fault_lane.delete();
+    stim.fault_edge.delete();
+    stim.fault_value.delete();
+    reg_write(REG_CTRL, 1 << CTRL_ERROR_CLEAR);
+    wait_cycles(40);
+    lane_status_check();
+  endtask
+
+  // A marker lost on lane 2 at the first strobe after a core reset. The lane
+  // flags are cleared by the reset, so the block aligns one frame later.
+  task late_marker_reset();
+    int strobe;
+
+    wait_cycles(40);
+    core_reset_assert(CORE_RESET_MIN + 8);
+    #((CORE_RESET_MIN + 8) * period);
+    core_reset_release();
+    strobe = release_edge;
+    while (strobe <= stim.tx_cycle && !stim.strobe_at(strobe)) strobe++;
+    if (strobe > stim.tx_cycle) strobe = stim.next_strobe;
+    stim.fault_lane = '{2};
+    stim.fault_edge = '{strobe};
+    stim.fault_value = '{0};
+    rise_strobe = 3;
+    wait_aligned(600);
+    stim.fault_lane.delete();
+    stim.fault_edge.delete();
+    stim.fault_value.delete();
+    wait_cycles(100);
+    lane_status_check();
   endtask
 
   // Lane offset of a trial. One lane in four sits at an end of the marker
@@ -753,6 +801,21 @@ class bench_tests extends bench_base;
     reg_expect(REG_SLOT_STAT + 48, 0, 1);
     reg_expect(REG_SLOT_STAT, 1, 'hFF01);
 
+    // Short delays while the history is still filling
+    // The readers then take their newest words from the macro before it has
+    // been written all round, so the written-word test is seen at both ends.
+    reg_write(table_addr(1, 1, 1), 300000);
+    reg_write(table_addr(1, 1, 2), -300000);
+    reg_write(REG_SLOT_DELAY + 16, 100);
+    reg_write(REG_SLOT_CFG + 16, slot_cfg(1, 0, 0, 0));
+    reg_write(table_addr(2, 1, 1), 300000);
+    reg_write(table_addr(2, 1, 2), -300000);
+    reg_write(REG_SLOT_DELAY + 32, 150);
+    reg_write(REG_SLOT_CFG + 32, slot_cfg(1, 0, 0, 0));
+    wait_cycles(200);
+    reg_write(REG_SLOT_CFG + 16, 0);
+    reg_write(REG_SLOT_CFG + 32, 0);
+
     channel_background(4.0, 2.0);
     four_echoes(30, 8000, delays);
     delays[0] = DELAY_MIN;
@@ -793,6 +856,17 @@ class bench_tests extends bench_base;
       reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
       wait_cycles(150);
     end
+
+    // Every delay modulo 24 on every slot. The reader cuts its symbols and
+    // their valid bits out of the window at an offset that follows the delay
+    // modulo 24, so each of the 24 offsets is used with tables in force.
+    for (int r = 1; r <= SAMPLES; r++) begin
+      for (int s = 0; s < SLOTS; s++)
+        reg_write(REG_SLOT_DELAY + 16 * s, delays[s] + ((delays[s] > LAG_COUNT / 2) ? -r : r));
+      wait_cycles(REFILL_CYCLES + 8);
+    end
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+    wait_cycles(100);
 
     // Strobes that miss the delay or the entry change nothing, partial
     // strobes merge, and a delay write of the same value refills
@@ -1283,6 +1357,57 @@ class bench_tests extends bench_base;
     wait_cycles(100);
   endtask
 
+  // The refill at the 41st net move must show as a gap in the estimates of
+  // the moving slot. A word counts when it fits a zero estimate of slot s,
+  // with the others as the checker holds them, and not the estimate of its
+  // new state.
+  int  refill_slot = -1;
+  int  refill_words;
+
+  function bit zero_estimate_word(int s, int c);
+    logic [191:0] word = eq_check.past_eq[c & 3];
+    bit uncertain = 0;
+    bit differs = 0;
+    int others;
+    int own;
+    int n;
+    int seen;
+    if (!eq_check.past_valid[c & 3]) return 0;
+    for (int i = 0; i < SAMPLES; i++) begin
+      n = SAMPLES * c + i;
+      others = 0;
+      for (int o = 0; o < SLOTS; o++) if (o != s) others += eq_check.estimate_of(eq_check.now[o], n, uncertain);
+      own = eq_check.estimate_of(eq_check.now[s], n, uncertain);
+      seen = signed8(int'(word[8 * i +: 8]));
+      if (seen != output_sample(stim.sample_at(n), others)) return 0;
+      if (seen != output_sample(stim.sample_at(n), others + own)) differs = 1;
+    end
+    return differs && !uncertain;
+  endfunction
+
+  task watch_refill();
+    while (refill_slot >= 0) begin
+      wait_cycles(1);
+      if (refill_slot >= 0 && zero_estimate_word(refill_slot, cycle)) refill_words++;
+    end
+  endtask
+
+  task start_refill_watch(int s);
+    refill_slot = s;
+    refill_words = 0;
+    fork
+      watch_refill();
+    join_none
+  endtask
+
+  task stop_refill_watch();
+    int s = refill_slot;
+    refill_slot = -1;
+    wait_cycles(2);
+    $display("drift: slot %0d shows %0d words of zero estimate at the 41st move", s, refill_words);
+    if (refill_words == 0) fail($sformatf("slot %0d did not refill at the 41st net move to shorter delays", s));
+  endtask
+
   task test_drift();
     int  entries [TAPS][LEVELS];
     int  delays [SLOTS];
@@ -1324,7 +1449,10 @@ class bench_tests extends bench_base;
           echoes_at(delays, 1);
           stim.channel.echo_delay[s] = delays[s] - 2;
           announce_moves(1 << s, -1, 1);
+          start_refill_watch(s);
           tracked_moves(1 << s, earliest, latest, 1);
+          wait_cycles(20);
+          stop_refill_watch();
         end
       end else begin
         echoes_at(delays, -1);
@@ -1409,6 +1537,60 @@ class bench_tests extends bench_base;
     end
   endtask
 
+  // APB reads of the third profile macro while the peak search reads it.
+  // The search reads a word every 16 cycles, so the reads are started at
+  // APB edges that put their grants on all 16 cycles of that period. The
+  // input is random, so that neighbouring words differ, and each word must
+  // read the same again after the search. The threshold is out of reach, so
+  // the pass loads nothing.
+  task reads_during_search(int first, int last);
+    bit covered [16];
+    int left = 16;
+    int first_lag;
+    int last_lag;
+    int status;
+    int addr [$];
+    int data [$];
+    int word;
+    int phase;
+    real fall;
+
+    stim.tx_mode = TX_RANDOM;
+    stim.rx_mode = RX_CHANNEL;
+    channel_background(3.0, 1.5);
+    stim.channel.clear_echoes();
+    scan_lags(lags, first, last, first_lag, last_lag);
+    reg_write(REG_SCAN_CFG, 6);
+    reg_write(REG_SCAN_RANGE, (last << 16) | first);
+    reg_write(REG_SEARCH_CFG, 255 << 16 | 8);
+    reg_write(REG_CTRL, (1 << CTRL_SEARCH_EN) | (1 << CTRL_SCAN_START));
+    do reg_read(REG_STATUS, status); while (!status[1] && status[0]);
+    if (!status[1]) fail("search not seen after the scan");
+
+    while (left > 0) begin
+      fall = apb_negedge_after($realtime + 0.001);
+      phase = int'($floor((fall + 0.5 * apb_period - origin) / period)) % 16;
+      if (covered[phase]) begin
+        wait_apb_fall();
+        continue;
+      end
+      covered[phase] = 1;
+      left--;
+      addr.push_back(first_lag + 4 * $urandom_range((last_lag - first_lag) / 4, 0));
+      reg_read(REG_PROFILE + addr[$], word);
+      data.push_back(word);
+    end
+    reg_read(REG_STATUS, status);
+    if (!status[1]) fail("search ended before the reads covered its read period");
+    wait_idle(20000);
+    reg_write(REG_CTRL, 0);
+    foreach (addr[i]) begin
+      reg_read(REG_PROFILE + addr[i], word);
+      if (word != data[i])
+        fail($sformatf("profile word of bin %0d read 0x%08x during the search, 0x%08x after it", addr[i], data[i], word));
+    end
+  endtask
+
   task test_range();
     int  entries [TAPS][LEVELS];
     int  profile [] = new[LAG_COUNT];
@@ -1427,6 +1609,7 @@ class bench_tests extends bench_base;
     check_periodic_bins(first_lag, last_lag, 6, profile);
     for (int b = first_lag - 16; b < first_lag; b++)
       if (profile[b] != 0) fail($sformatf("unscanned bin %0d reads %0d", b, profile[b]));
+    reads_during_search(400, 471);
 
     // Echoes centred on lags 2 and 12,285
     stim.tx_mode = TX_RANDOM;
@@ -1565,6 +1748,7 @@ class bench_tests extends bench_base;
     scan(first, last, k, 1, search_threshold(k, level - 16), 8, loaded);
     reg_read(REG_STATUS, status);
     if (((status >> 12) & 'hF) != 0) fail("search loaded a slot on a noise-only channel");
+    ordered_search(first, last, k, level);
 
     // Window timing. With every slot free and a random input, the bins of
     // each window of a scan must come from exactly one run of 64 cycles of
@@ -1572,6 +1756,7 @@ class bench_tests extends bench_base;
     // cycles after the one before. Windows 200 to 215 lie where the history
     // reader's anchor depth takes its division by three.
     traced_scan(200, 215, 6);
+    quiet_traced_scan();
 
     // Partial scan with an odd first window writes its windows alone. The
     // input is periodic here, so every scanned bin is known exactly.
@@ -1587,16 +1772,150 @@ class bench_tests extends bench_base;
       if ((b < first_lag || b > last_lag) && profile[b] != earlier[b])
         fail($sformatf("unscanned bin %0d changed from %0d to %0d", b, earlier[b], profile[b]));
     check_periodic_bins(first_lag, last_lag, 6, profile);
+
+    // Random input again for an echo held by a slot
+    stim.tx_mode = TX_RANDOM;
+    stim.rx_mode = RX_CHANNEL;
+    channel_background(3.0, 1.5);
+    held_echo_search(192 / lags, 192 / lags + 3, k, level);
+    clamped_echo_search(k, level);
+  endtask
+
+  // An echo at delay 0 peaks in bin 1, which loads slot 0 with the clamped
+  // delay 1 and so a zone centred on bin 2. With separation 0 only the zone
+  // of that take keeps bin 1 from the later passes. Two weaker echoes fill
+  // slots 1 and 2, so the last pass sees that zone as the oldest take and
+  // must find nothing.
+  task clamped_echo_search(int k, int level);
+    bit loaded [SLOTS];
+
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(0, 11.0, 0.0, 0.0);
+    stim.channel.add_echo(20, 10.0, 0.0, 0.0);
+    stim.channel.add_echo(35, 9.0, 0.0, 0.0);
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+    scan(0, 1, k, 1, search_threshold(k, level), 0, loaded);
+    if (!loaded[0] || !loaded[1] || !loaded[2] || loaded[3] || regs.value[REG_SLOT_DELAY] != DELAY_MIN)
+      fail("search of echoes at delays 0, 20 and 35 did not load slots 0 to 2 alone");
+  endtask
+
+  // One echo, held by slot 0 with zero tables and adaptation off, so its
+  // peak stays in the profile and only the slot's zone keeps it from the
+  // free slots. The delay has bits 6 and 7 set, to see the zone centre
+  // taken from every bit of the slot delay.
+  task held_echo_search(int first, int last, int k, int level);
+    int  zero [TAPS][LEVELS] = '{default: '{default: 0}};
+    bit  loaded [SLOTS];
+    int  low;
+    int  high;
+    int  delay;
+
+    scan_lags(lags, first, last, low, high);
+    delay = (low + 10) | 'hC0;
+    if (delay > high - 10) fail($sformatf("no delay with bits 6 and 7 set in lags %0d to %0d", low, high));
+    stim.channel.clear_echoes();
+    stim.channel.add_echo(delay, 11.0, 0.3, 0.4);
+    load_tables(0, zero);
+    reg_write(REG_SLOT_DELAY, delay);
+    reg_write(REG_SLOT_CFG, slot_cfg(1, 0, 0, 0));
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    if (loaded[1] || loaded[2] || loaded[3]) fail($sformatf("search took the echo at delay %0d held by slot 0", delay));
+  endtask
+
+  // Four echoes, searched first with slot 3 alone free and then with every
+  // slot free. The second search takes them strongest first into slots 0 to
+  // 3, and the weakest lies between the first two takes, so it is found only
+  // if the zones of earlier takes and searches are kept exactly.
+  task ordered_search(int first, int last, int k, int level);
+    real gain [SLOTS] = '{14.0, -11.0, 8.5, 6.5};
+    int  centre [SLOTS];
+    bit  loaded [SLOTS];
+    int  low;
+    int  high;
+
+    scan_lags(lags, first, last, low, high);
+    centre = '{high - 10, low + 10, low + (high - low) / 3, low + 2 * (high - low) / 3};
+    stim.channel.clear_echoes();
+    for (int e = 0; e < SLOTS; e++) stim.channel.add_echo(centre[e] - 1, gain[e], 0.3, 0.3);
+    for (int s = 0; s < SLOTS - 1; s++) begin
+      reg_write(REG_SLOT_DELAY + 16 * s, 6000 + 500 * s);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0));
+    end
+    wait_cycles(LAG_COUNT / SAMPLES + 40);
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    if (!loaded[3] || regs.value[REG_SLOT_DELAY + 48] != centre[0] - 1) fail("search with slot 3 free did not load the strongest echo");
+
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    wait_cycles(200);
+    scan(first, last, k, 1, search_threshold(k, level), 8, loaded);
+    for (int s = 0; s < SLOTS; s++)
+      if (!loaded[s] || regs.value[REG_SLOT_DELAY + 16 * s] != centre[s] - 1)
+        fail($sformatf("ordered search: slot %0d not loaded with the echo at delay %0d", s, centre[s] - 1));
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    stim.channel.clear_echoes();
+    wait_cycles(200);
+  endtask
+
+  // Traced scan of a quiet input, where many accumulators end below 16
+  task quiet_traced_scan();
+    real far_end = stim.channel.far_amplitude;
+    real noise = stim.channel.noise_sigma;
+    channel_background(0.0, 0.5);
+    wait_cycles(100);
+    traced_scan(216, 219, 6);
+    channel_background(far_end, noise);
   endtask
 
   //----------------------------------------------------------------------------
   // Register map and profile reads under contention
   //----------------------------------------------------------------------------
+  // Reads with no idle cycle between them. The bridge starts a handshake
+  // only once the answer before it has gone, so each read after the first
+  // waits in its access phase with req low until then.
+  task chained_reads(int addresses []);
+    int waits;
+    while (apb_busy) wait_apb_fall();
+    apb_busy = 1;
+    wait_apb_fall();
+    foreach (addresses[i]) begin
+      apb_sel = 1;
+      apb_enable = 0;
+      apb_write = 0;
+      apb_addr = 16'(addresses[i]);
+      apb_wdata = $urandom;
+      apb_strb = 0;
+      wait_apb_fall();
+      apb_enable = 1;
+      waits = 0;
+      forever begin
+        wait_until($realtime + 0.015);
+        if (apb_ready === 1'b1 || waits == 40) break;
+        waits++;
+        wait_apb_fall();
+      end
+      if (apb_ready !== 1'b1) begin
+        fail($sformatf("chained read of 0x%04x not answered after %0d cycles", addresses[i], waits));
+        break;
+      end
+      if (apb_slverr !== 1'b0 || apb_rdata !== regs.expected(addresses[i]))
+        fail($sformatf("chained read of 0x%04x gives 0x%08x slverr %b, expected 0x%08x",
+                       addresses[i], apb_rdata, apb_slverr, regs.expected(addresses[i])));
+      wait_apb_fall();
+    end
+    apb_sel = 0;
+    apb_enable = 0;
+    apb_busy = 0;
+  endtask
+
   task test_registers();
     int unmapped [] = '{'h0018, 'h001C, 'h0030, 'h003C, 'h004C, 'h007C, 'h0080, 'h00FC, 'h0130,
                         'h017C, 'h0200, 'h1000, 'h7FFC, REG_PROFILE + LAG_COUNT, 'hFFFC,
                         'h0001, 'h0006, 'h000F, 'h0022, 'h0045, 'h0107, 'h8002};
     int read_only [] = '{REG_ID, REG_STATUS, REG_SLOT_STAT, REG_SLOT_STAT + 48, REG_PROFILE, REG_PROFILE + 4 * 3071};
+    int fixed [] = '{REG_ID, REG_CTRL, REG_STATUS, REG_SCAN_CFG, REG_SCAN_RANGE, REG_SEARCH_CFG};
+    int alias_bits [] = '{7, 9, 10, 11, 12, 13, 14};
     int writable [$];
     int profile [] = new[LAG_COUNT];
     int first_lag;
@@ -1626,6 +1945,8 @@ class bench_tests extends bench_base;
     expect_zero_bins(0, 15);
     expect_zero_bins(4096, 4111);
     expect_zero_bins(LAG_COUNT - 16, LAG_COUNT - 1);
+    chained_reads('{REG_ID, REG_STEP, REG_SEARCH_CFG, REG_STEP + 4, REG_SCAN_CFG, REG_STEP + 8,
+                    REG_SLOT_DELAY, REG_STEP + 12, REG_ID});
 
     // Refused accesses change nothing
     foreach (unmapped[i]) begin
@@ -1633,6 +1954,14 @@ class bench_tests extends bench_base;
       reg_refused(1, unmapped[i], 'h12345678);
     end
     foreach (read_only[i]) reg_refused(1, read_only[i], 'h5A5A5A5A);
+
+    // Fixed registers with one more address bit set
+    // Every such address is unmapped, so each bit of the full-width decode is seen.
+    foreach (fixed[i])
+      foreach (alias_bits[b]) begin
+        reg_refused(0, fixed[i] | (1 << alias_bits[b]));
+        reg_refused(1, fixed[i] | (1 << alias_bits[b]), 'h12345678);
+      end
     reg_check(REG_ID);
     reg_expect(REG_SLOT_STAT + 48, 1);
 
@@ -1755,6 +2084,239 @@ class bench_tests extends bench_base;
     wait_aligned();
   endtask
 
+  //----------------------------------------------------------------------------
+  // Output row saturation and the residual that adaptation takes
+  //----------------------------------------------------------------------------
+  localparam int SATURATION_CASES = 7;
+  localparam int DEEP_OVERFLOW    = 2048;
+
+  string case_name [SATURATION_CASES] = '{"-129", "-128", "-127", "deep negative", "127", "128", "deep positive"};
+  int    case_expected [SATURATION_CASES] = '{-127, -127, -127, -127, 127, 127, 127};
+  int    case_count [SATURATION_CASES][SAMPLES];
+  int    case_wrong [SATURATION_CASES];
+
+  function int saturation_case(int difference);
+    case (difference)
+      -129: return 0;
+      -128: return 1;
+      -127: return 2;
+      127:  return 4;
+      128:  return 5;
+      default: ;
+    endcase
+    if (difference <= -DEEP_OVERFLOW) return 3;
+    if (difference >= DEEP_OVERFLOW) return 6;
+    return -1;
+  endfunction
+
+  // Three tap entries whose sum, shifted right by 12 bits, is estimate
+  function void tap_entries(int estimate, output int taps [TAPS]);
+    int total = estimate * (1 << ENTRY_FRAC) + int'($urandom_range((1 << ENTRY_FRAC) - 1, 0));
+    taps[0] = total / 3 + int'($urandom_range(2000, 0)) - 1000;
+    taps[1] = total / 3 + int'($urandom_range(2000, 0)) - 1000;
+    taps[2] = total - taps[0] - taps[1];
+  endfunction
+
+  // Sorts the samples of the word after edge c into the cases by the
+  // difference that the model gives, and checks each against its case
+  function void tally_word(int c);
+    logic [191:0] word = eq_check.past_eq[c & 3];
+    bit uncertain;
+    int n;
+    int sum;
+    int difference;
+    int observed;
+    int k;
+    if (!eq_check.past_valid[c & 3] || !eq_check.settled(c)) return;
+    for (int i = 0; i < SAMPLES; i++) begin
+      n = SAMPLES * c + i;
+      uncertain = 0;
+      sum = 0;
+      for (int s = 0; s < SLOTS; s++) sum += eq_check.estimate_of(eq_check.now[s], n, uncertain);
+      if (uncertain) continue;
+      difference = stim.sample_at(n) - sum;
+      k = saturation_case(difference);
+      if (k < 0) continue;
+      observed = signed8(int'(word[8 * i +: 8]));
+      case_count[k][i]++;
+      if (observed == case_expected[k]) continue;
+      if (case_wrong[k] == 0)
+        fail($sformatf("cycle %0d sample %0d: sample %0d minus estimates %0d is %0d, eq_data %0d, expected %0d",
+                       c, i, stim.sample_at(n), sum, difference, observed, case_expected[k]));
+      case_wrong[k]++;
+    end
+  endfunction
+
+  task tally_until(int last);
+    while (cycle < last) begin
+      wait_cycles(1);
+      tally_word(cycle);
+    end
+  endtask
+
+  // Adaptation with the residual held at 127 times direction. Slot 0 adapts
+  // at step 41 while slots 1 to 3 hold every entry at the extreme, so every
+  // sample minus the estimates lies beyond the 8-bit range whatever slot 0
+  // does. All slots share one delay, so whenever slot 0 sees six valid
+  // symbols the others give their full estimate.
+  task saturated_adaptation(int direction, int delay);
+    int step = STEP_RESET[2];
+    int unit = step * OUTPUT_MAX * direction;
+    int initial_entries [TAPS][LEVELS];
+    int entries [SLOTS][TAPS][LEVELS];
+    int moved [TAPS][LEVELS];
+    int chosen;
+    int guesses;
+    int wrong = 0;
+    string note;
+    int total = 0;
+    int fewest = NEVER;
+    int most = 0;
+
+    exact_slots = 1;
+    symbols_off(delay);
+    for (int s = 0; s < SLOTS; s++) reg_write(REG_SLOT_CFG + 16 * s, 0);
+    random_tables(initial_entries, 50000);
+    load_tables(0, initial_entries);
+    for (int s = 1; s < SLOTS; s++)
+      for (int t = 0; t < TAPS; t++)
+        for (int v = 0; v < LEVELS; v++)
+          reg_write(table_addr(s, t, v), direction < 0 ? ENTRY_MAX : ENTRY_MIN);
+    for (int s = 0; s < SLOTS; s++) begin
+      reg_write(REG_SLOT_DELAY + 16 * s, delay);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, s == 0, 0, 2));
+    end
+    wait_cycles(REFILL_CYCLES + 2 * CHANGE_MARGIN);
+    eq_check.start_exact_adaptation();
+    symbols_on();
+
+    // 160 cycles give at most 80 updates. A move of k x 128 steps passes
+    // as a whole number of 127 steps only when k is a multiple of 127.
+    wait_cycles(160);
+    symbols_off(delay);
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++) reg_read(table_addr(0, t, v), entries[0][t][v]);
+    for (int s = 1; s < SLOTS; s++) entries[s] = eq_check.now[s].entry;
+    chosen = eq_check.matching_hypothesis(entries);
+    guesses = eq_check.hypotheses.size();
+    if (chosen < 0) fail($sformatf("slot 0 tables read back match none of the %0d adaptation guesses", guesses));
+    eq_check.stop_exact_adaptation(chosen < 0 ? 0 : chosen);
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++) regs.value[table_addr(0, t, v)] = entries[0][t][v];
+    eq_check.set_known(0, slot_from_registers(0));
+
+    // Every update moves a selected entry by step times the residual, or
+    // by the mean of two equal products, so each entry moves by a whole
+    // number of units
+    for (int t = 0; t < TAPS; t++)
+      for (int v = 0; v < LEVELS; v++) begin
+        moved[t][v] = entries[0][t][v] - initial_entries[t][v];
+        if (moved[t][v] % unit != 0 || moved[t][v] / unit < 0) begin
+          note = "";
+          if (moved[t][v] % (step * (OUTPUT_MAX + 1)) == 0)
+            note = $sformatf(", but %0d x %0d x %0d", moved[t][v] / (step * (OUTPUT_MAX + 1) * direction), step, (OUTPUT_MAX + 1) * direction);
+          fail($sformatf("slot 0 tap %0d level %0d moved by %0d with the residual at %0d, not k x %0d x %0d for any k >= 0%s",
+                         t, v, moved[t][v], OUTPUT_MAX * direction, step, OUTPUT_MAX * direction, note));
+          wrong++;
+          continue;
+        end
+        total += moved[t][v] / unit;
+        if (moved[t][v] / unit < fewest) fewest = moved[t][v] / unit;
+        if (moved[t][v] / unit > most) most = moved[t][v] / unit;
+      end
+    if (wrong == 0)
+      $display("saturation: residual %0d, slot 0 entries moved by %0d x %0d, %0d to %0d times each, %0d in all, tables of guess %0d of %0d",
+               OUTPUT_MAX * direction, step, OUTPUT_MAX * direction, fewest, most, total, chosen, guesses);
+    if (wrong == 0 && total == 0) fail($sformatf("slot 0 did not adapt with the residual at %0d", OUTPUT_MAX * direction));
+    exact_slots = 0;
+  endtask
+
+  // Each level of the held symbol selects one set of estimates: a total of
+  // +1 and -1 spread over the slots, every entry at ENTRY_MAX, and every
+  // entry at ENTRY_MIN. The four samples of each level reach every position
+  // once in four cycles.
+  task test_saturation();
+    int samples_of [LEVELS][4] = '{
+      '{-128, -127, -126, 127},
+      '{127, 126, -128, 0},
+      '{-128, -1, 0, 127},
+      '{-128, -1, 0, 127}
+    };
+    int totals [2] = '{1, -1};
+    int estimates [2][SLOTS];
+    int taps [TAPS];
+    int entries [SLOTS][TAPS][LEVELS];
+    int delays [SLOTS];
+    int deepest = 0;
+    int covered;
+    int samples;
+    int cases = 0;
+
+    foreach (case_count[k, i]) case_count[k][i] = 0;
+    foreach (case_wrong[k]) case_wrong[k] = 0;
+
+    // Slot estimates that sum to +1 and -1
+    for (int v = 0; v < 2; v++) begin
+      estimates[v][SLOTS - 1] = totals[v];
+      for (int s = 0; s < SLOTS - 1; s++) begin
+        estimates[v][s] = int'($urandom_range(400, 0)) - 200;
+        estimates[v][SLOTS - 1] -= estimates[v][s];
+      end
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int v = 0; v < 2; v++) begin
+        tap_entries(estimates[v][s], taps);
+        for (int t = 0; t < TAPS; t++) entries[s][t][v] = taps[t];
+      end
+      for (int t = 0; t < TAPS; t++) begin
+        entries[s][t][2] = ENTRY_MAX;
+        entries[s][t][3] = ENTRY_MIN;
+      end
+      delays[s] = $urandom_range(240, 24);
+      if (delays[s] > deepest) deepest = delays[s];
+    end
+
+    // Periodic samples and a held symbol; slots loaded while free
+    stim.rx_mode = RX_PERIODIC;
+    stim.tx_mode = TX_HOLD;
+    for (int s = 0; s < SLOTS; s++) begin
+      load_tables(s, entries[s]);
+      reg_write(REG_SLOT_DELAY + 16 * s, delays[s]);
+      reg_write(REG_SLOT_CFG + 16 * s, slot_cfg(1, 0, 0, 0));
+    end
+
+    // One level after another. A level fills every tap of every slot
+    // HIST_OFFSET cycles plus the deepest lag after its first symbol.
+    for (int v = 0; v < LEVELS; v++) begin
+      for (int q = 0; q < 4; q++)
+        for (int i = 0; i < SAMPLES; i++) stim.periodic_rx[q][i] = samples_of[v][(q + i) % 4];
+      stim.hold_code = v;
+      tally_until(stim.next_tx_edge() + HIST_OFFSET + (deepest + TAPS + SAMPLES) / SAMPLES + 16);
+    end
+
+    for (int k = 0; k < SATURATION_CASES; k++) begin
+      covered = 0;
+      samples = 0;
+      for (int i = 0; i < SAMPLES; i++) begin
+        if (case_count[k][i] > 0) covered++;
+        samples += case_count[k][i];
+      end
+      cases += samples;
+      $display("saturation: difference %s gives %0d at %0d of %0d positions, %0d samples, %0d wrong",
+               case_name[k], case_expected[k], covered, SAMPLES, samples, case_wrong[k]);
+      if (covered != SAMPLES) fail($sformatf("difference %s reached %0d of %0d positions", case_name[k], covered, SAMPLES));
+      if (case_wrong[k] > 0) fail($sformatf("difference %s: %0d samples wrong", case_name[k], case_wrong[k]));
+    end
+    $display("saturation: %0d output cases checked", cases);
+
+    // Residual at both limits, on random symbols and the channel input
+    stim.rx_mode = RX_CHANNEL;
+    stim.tx_mode = TX_RANDOM;
+    saturated_adaptation(-1, delays[0]);
+    saturated_adaptation(1, delays[0]);
+    wait_cycles(100);
+  endtask
+
   // Simulated time allowed for each test
   function real watchdog_ns(string name);
     case (name)
@@ -1769,6 +2331,7 @@ class bench_tests extends bench_base;
       "range":     return 100.0e3;
       "search":    return 150.0e3;
       "registers": return 150.0e3;
+      "saturation": return 40.0e3;
       default:     return 100.0e3;
     endcase
   endfunction
@@ -1795,6 +2358,7 @@ class bench_tests extends bench_base;
       "range":     test_range();
       "search":    test_search();
       "registers": test_registers();
+      "saturation": test_saturation();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
