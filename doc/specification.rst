@@ -385,6 +385,16 @@ by several users, the order is: the clear after reset, the locator's writes,
 the peak search's reads, then APB reads. An APB read of the profile waits
 with ``apb_ready`` low until it is served.
 
+From release 1.3 each profile macro takes the clock through a clock gate of
+its own, enabled by its chip enable, so it is clocked only in the cycles that
+access it. A macro does nothing on an edge with its chip enable low, so the
+function is unchanged. In the workload run the three profile macros are
+accessed in 0.7% to 2.0% of the cycles, while the macro's power view prices
+every clock edge alike (1.345 pJ an edge); ungated, their clocks drew about
+9 mW of the block's 128.6 mW (``runs/r21_release13.rst``). The five histogram
+macros are accessed in 86% to 91% of the cycles and stay ungated. In shift
+the gates are open.
+
 Register map
 ------------
 

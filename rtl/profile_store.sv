@@ -89,12 +89,23 @@ module profile_store
   logic [127:0] pin_data [MACROS];
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    logic         macro_clk;
     logic         pin_en;
     logic         pin_clk;
     logic [127:0] pin_word;
 
+    // A macro takes the clock only in the cycles that access it. The macro does nothing on an
+    // edge with ce low, and its model prices every clock edge alike, while these macros are
+    // accessed in about 1% of the cycles once the clear after reset is done.
+    clock_gate u_macro_gate (
+      .clk     (clk),
+      .en      (macro_ce[m]),
+      .test_en (scan_en),
+      .gclk    (macro_clk)
+    );
+
     sram_256x128 u_prof (
-      .clk   (clk),
+      .clk   (macro_clk),
       .ce    (macro_ce[m]),
       .we    (macro_we),
       .addr  (macro_addr),
