@@ -1,5 +1,6 @@
-# Proof that the RTL equals in function the RTL frozen with the outline, with the one change made
-# since: release 1.2's symmetric saturation of eq_data
+# Proof that the RTL equals in function the RTL frozen with the outline, with the two changes made
+# since: release 1.2's symmetric saturation of eq_data, and release 1.3's clock gates in front of
+# the profile macros
 
 FROZEN_COMMIT := 6521c28
 FROZEN_FILES = $(shell git ls-tree --name-only $(FROZEN_COMMIT) rtl/)
@@ -10,11 +11,20 @@ FROZEN_RTL = $(filter %/belukha_pkg.sv,$(FROZEN_FILES)) $(filter-out %/belukha_p
 # does not apply exactly.
 SATURATION_COMMIT := 0a12d86
 SATURATION_PATCH := eco/saturation.patch
+
+# The macros' clock gates are the RTL change of their own commit. The proof cannot take them as
+# enables: the macros are compared at their pins, and a gated clock pin is another signal. That a
+# gate closed by ce changes nothing rests on the macro's model (no write and no read on an edge
+# with ce low), which the bench runs on the RTL and sign-off's gate simulation on the netlists.
+MACRO_GATE_COMMIT := 87f51ea
 define frozen_saturation
 	git show $(SATURATION_COMMIT):$(SATURATION_PATCH) \
 		| awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' > $(1)/saturation_rtl.patch
 	test "$$(grep -c '^diff --git' $(1)/saturation_rtl.patch)" -eq 1
 	patch -s --fuzz=0 -d $(1)/frozen_rtl -p2 < $(1)/saturation_rtl.patch
+	git diff $(MACRO_GATE_COMMIT)^ $(MACRO_GATE_COMMIT) -- rtl/ > $(1)/macro_gate_rtl.patch
+	test "$$(grep -c '^diff --git' $(1)/macro_gate_rtl.patch)" -eq 1
+	patch -s --fuzz=0 -d $(1)/frozen_rtl -p2 < $(1)/macro_gate_rtl.patch
 endef
 FROZEN_DIR ?= $(BUILD)/equivalence_frozen
 FROZEN_FAULT_DIR ?= $(BUILD)/equivalence_frozen_bad
