@@ -32,6 +32,13 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set_timing_derate -late -cell_delay 1.10
 set_timing_derate -late -net_delay 1.10
 
+# Clock gates
+# Registers that hold their value under an enable take the clock through a gate of the kit in
+# place of the multiplexer that feeds their value back, so that they take no clock while they
+# hold. The RTL's own gates stay as written. The inferred gates come with SE tied low; the scan
+# stage puts SE on scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 synthesize -effort high -stages $out_dir/stages
 report_results
 report_estimate > $out_dir/estimate.txt
