@@ -43,13 +43,14 @@ key = $(if $(call missing,$(1)),$(error missing inputs: $(call missing,$(1))),$(
 	$(firstword $(shell { echo '$(2)'; cat $(1); } | sha256sum))))
 
 SYNTH_KEY := $(call key,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(LIB_FILES) $(LEF_FILES))
-FLOORPLAN_KEY := $(call key,flow/floorplan.tcl $(FUNC_SDC),$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,flow/floorplan.tcl flow/pins.tcl $(FUNC_SDC),$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
 CTS_KEY := $(call key,flow/cts.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options))
 ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY))
 ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY))
+VT_KEY := $(call key,flow/vt.tcl flow/timing.tcl $(FUNC_SDC),$(ECO_KEY))
 
 SYNTH_DIR := $(BUILD)/1_synth
 FLOORPLAN_DIR := $(BUILD)/2_floorplan
@@ -60,6 +61,7 @@ EQUIVALENCE_DIR := $(BUILD)/6_equivalence
 CTS_DIR := $(BUILD)/7_cts
 ROUTE_DIR := $(BUILD)/8_route
 ECO_DIR := $(BUILD)/9_eco
+VT_DIR := $(BUILD)/10_vt
 FINAL_DIR := $(BUILD)/final
 VIEWS_DIR := $(BUILD)/views
 FIGURES_DIR := $(BUILD)/figures
@@ -72,17 +74,18 @@ PLACE_DONE := $(PLACE_DIR)/done.$(PLACE_KEY)
 CTS_DONE := $(CTS_DIR)/done.$(CTS_KEY)
 ROUTE_DONE := $(ROUTE_DIR)/done.$(ROUTE_KEY)
 ECO_DONE := $(ECO_DIR)/done.$(ECO_KEY)
+VT_DONE := $(VT_DIR)/done.$(VT_KEY)
 
-# The final layout is the ECO's: repair on the routed database's extracted wires mends what
-# detailed routing left.
-WITH_ECO := 1
-FINAL_FROM := $(if $(WITH_ECO),$(ECO_DIR),$(ROUTE_DIR))
-FINAL_KEY := $(call key,flow/final.tcl flow/stream.py scripts/layout_picture.py,$(if $(WITH_ECO),$(ECO_KEY),$(ROUTE_KEY)))
+# The final layout is the threshold stage's: repair on the routed database's extracted wires
+# mends what detailed routing left, and the threshold stage then takes SLVT logic with slack to
+# spare back to LVT.
+FINAL_FROM := $(VT_DIR)
+FINAL_KEY := $(call key,flow/final.tcl flow/stream.py scripts/layout_picture.py,$(VT_KEY))
 VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))
 FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
 VIEWS_DONE := $(VIEWS_DIR)/done.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn scan place cts route eco final views figures hold-buffers ci-flow \
+.PHONY: synth floorplan pdn scan place cts route eco vt final views figures hold-buffers ci-flow \
 	check-floorplan check-floorplan-bad equivalence clean
 
 synth: $(SYNTH_DONE)
@@ -93,6 +96,7 @@ place: $(PLACE_DONE)
 cts: $(CTS_DONE)
 route: $(ROUTE_DONE)
 eco: $(ECO_DONE)
+vt: $(VT_DONE)
 final: $(FINAL_DONE)
 views: $(VIEWS_DONE)
 
@@ -166,8 +170,17 @@ $(ECO_DONE): | $(ROUTE_DONE)
 		|| { tail -n 20 $(ECO_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(ECO_DIR),$@)
 
+# Threshold voltages on the routed database, timed on the ECO's extraction
+$(VT_DONE): | $(ECO_DONE)
+	$(call stage_begin,$(VT_DIR))
+	INPUT_DB=$(ECO_DIR)/$(DESIGN).odb SPEF_FILE=$(ECO_DIR)/$(DESIGN).spef SDC_FILE=$(FUNC_SDC) \
+		STAGE_DIR=$(VT_DIR) FLOW_DIR=flow \
+		$(call layout,flow/vt.tcl) > $(VT_DIR)/log.txt 2>&1 \
+		|| { tail -n 20 $(VT_DIR)/log.txt; exit 1; }
+	$(call stage_end,$(VT_DIR),$@)
+
 # Final layout: database, DEF, netlist, parasitics at SS and FF, GDS and the picture
-$(FINAL_DONE): | $(if $(WITH_ECO),$(ECO_DONE),$(ROUTE_DONE))
+$(FINAL_DONE): | $(VT_DONE)
 	$(call stage_begin,$(FINAL_DIR))
 	INPUT_DB=$(FINAL_FROM)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
 		$(call layout,flow/final.tcl) > $(FINAL_DIR)/log.txt 2>&1 \
@@ -291,13 +304,14 @@ equivalence: $(PLACE_DONE)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PDN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EQUIVALENCE_DIR) \
-		$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(FIGURES_DIR)
+		$(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(VT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(FIGURES_DIR)
 
 # Our own checks: scan shift, four-state reset, hand-off views, shift resets, the proof against
 # the frozen RTL, and their seeded faults
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/frozen.mk
+include scripts/release.mk
 
 .PHONY: test signoff
 

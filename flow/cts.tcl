@@ -27,11 +27,21 @@ set_wire_rc -clock -layer M5
 
 # Macro clock pins
 # Left on core_clk, the macros get a tree of their own and are clocked well ahead of the
-# registers at their pins. They come off the net here and hang on the register tree below.
+# registers at their pins. They come off the net here and hang on the register tree below. A
+# macro whose clock comes through a gate of its own comes off with its gate: the gate's clock
+# pin is taken off in place of the macro's.
 set macros [get_cells -filter "ref_name == fakeram_256x128" *]
+set macro_gates [dict create]
 foreach macro $macros {
-    [[$block findInst [get_full_name $macro]] findITerm clk] disconnect
+    set pin [[$block findInst [get_full_name $macro]] findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict set macro_gates [get_full_name $macro] [$driver getInst]
+        set pin [[$driver getInst] findITerm CLK]
+    }
+    $pin disconnect
 }
+puts "cts: [llength $macros] macro clock pins taken off, [dict size $macro_gates] of them with their gates"
 
 # Trees
 # LVT buffers only, so that the trees add nothing to the SLVT share. Every clock gets a tree of
@@ -66,6 +76,10 @@ while {[llength $nets]} {
     }
 }
 
+# A macro's own gate takes the drive of the leaf buffers: the RTL's ICGx1 took 77 ps at FF to the
+# macro's clock pin, against 26 ps for the leaf buffer that it stands in for, and the macro's
+# inputs then missed hold by up to 68 ps at FF.
+set macro_gate_cell ICGx4_ASAP7_75t_L
 set index 0
 foreach macro $macros {
     set pin [[$block findInst [get_full_name $macro]] findITerm clk]
@@ -80,9 +94,9 @@ foreach macro $macros {
         }
     }
     set leaf_buffer [[$nearest getFirstOutput] getInst]
-    $pin connect [[$leaf_buffer findITerm A] getNet]
 
-    # The buffer stands outside the macro's halo, level with the pin.
+    # The buffer, or the macro's own gate, stands outside the macro's halo, level with the pin,
+    # and takes the clock from the net that feeds the leaf, as the leaf buffer does.
     set box [[$pin getInst] getBBox]
     if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
         set x [expr {[$box xMin] - 3 * $dbu}]
@@ -90,6 +104,15 @@ foreach macro $macros {
         set x [expr {[$box xMax] + 3 * $dbu}]
     }
     set y [expr {$pin_y - $dbu}]
+    if {[dict exists $macro_gates [get_full_name $macro]]} {
+        set gate [dict get $macro_gates [get_full_name $macro]]
+        replace_cell [get_cells [$gate getName]] $macro_gate_cell
+        [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+        $gate setPlacementStatus PLACED
+        continue
+    }
+    $pin connect [[$leaf_buffer findITerm A] getNet]
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
         -load_pins [get_pins -of_objects $macro -filter "name == clk"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -113,11 +136,13 @@ stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_tree.txt
 
 # Repair
-# Setup at SS, hold at both corners. The hold margin is small because nearly every
-# scan input sits a few picoseconds from its limit at FF, where each one padded costs a buffer.
-# Routing and the ECO repair hold again on real wires.
+# Setup at SS, hold at both corners. Hold is repaired here only where an end misses by more than
+# 10 ps, and only up to -10 ps: on placement estimates this stage padded hundreds of macro inputs
+# and scan links that met hold by some picoseconds on the extracted wires (the release 1.1 record
+# of hold buffers, and the trials of 1.3). Routing repairs hold to 0 on global routes, and the
+# ECO to 4 ps on the extracted wires.
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_hold -10
 detailed_placement
 check_placement
 

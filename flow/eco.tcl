@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
+# missed by 0.1 ps with a margin of 2 ps.
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 2
+repair_hold 4
 detailed_placement
 check_placement
 

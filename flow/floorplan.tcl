@@ -98,46 +98,15 @@ foreach item $row {
 }
 
 # Pins
-# Lanes west, lane 0 northmost. A lane's pins run north to south as marker, data 47 to 24, clock,
-# data 23 to 0 over a quarter of the edge, so the clock enters among its own pins. North: transmit
-# tap, frame strobe, core clock (at the centre) and reset. East: the equalizer. South: APB, scan.
-set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-set lane_span [expr {$die_height / 4}]
-foreach lane {0 1 2 3} {
-    set order [list rxl_marker$lane]
-    for {set bit 47} {$bit >= 24} {incr bit -1} {
-        lappend order "rxl_data$lane\[$bit\]"
-    }
-    lappend order rxl_clk$lane
-    for {set bit 23} {$bit >= 0} {incr bit -1} {
-        lappend order "rxl_data$lane\[$bit\]"
-    }
-    set pitch [expr {$lane_span / [llength $order]}]
-    set y [expr {$die_height - $lane * $lane_span - $pitch / 2}]
-    foreach port $order {
-        place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
-        set y [expr {$y - $pitch}]
-    }
-}
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
-    -force_to_die_boundary
-
-# The transmit tap feeds the history writer, which stands in the column between hist2 and hist3,
-# so its pins go over that column and its wires come straight down it rather than along the
-# narrow margin above the macro row.
-set column_west [expr {[[[dict get $macros hist2] getBBox] xMax] / double($dbu) + 1}]
-set column_east [expr {[[[dict get $macros hist3] getBBox] xMin] / double($dbu) - 1}]
-set_io_pin_constraint -region top:[format %.2f $column_west]-[format %.2f $column_east] \
-    -pin_names [lmap port [get_ports {tx_data[*] tx_valid frame_strobe core_rst_n}] {get_name $port}]
-
-# The equalizer's pins face the south band, where the slots and the output row are.
-set_io_pin_constraint -region right:2.16-[format %.2f [expr {$macro_y - 2}]] \
-    -pin_names [lmap port [get_ports {eq_data[*] eq_valid}] {get_name $port}]
-set_io_pin_constraint -region bottom:* \
-    -pin_names [lmap port [get_ports {apb_* scan_*}] {get_name $port}]
-place_pins -hor_layers M4 -ver_layers M5
+# Every signal pin stands where release 1.2 has it (flow/pins.tcl, written from 1.2's final DEF),
+# so that the block drops into the top as 1.2 does. Those places were found for release 1.0:
+# lanes west, lane 0 northmost, a lane's pins running north to south as marker, data 47 to 24,
+# clock, data 23 to 0 over a quarter of the edge, so the clock enters among its own pins; north
+# the transmit tap, frame strobe and reset over the column between hist2 and hist3, which holds
+# the history writer, and the core clock at the centre; east the equalizer, below the macro row
+# and facing the south band; south APB and scan, each chain's pins below its ends. Placed anew
+# by the pin placer, the pins take another order with every netlist.
+source flow/pins.tcl
 
 # Taps
 # The platform's tap cell also ends every row, so short rows beside the macros keep a tap at

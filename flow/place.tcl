@@ -104,11 +104,14 @@ global_placement -timing_driven -routability_driven -routability_max_density 0.6
 # Trial global routes find the gcell edges over capacity, judged with a reserve of 30%, five
 # points over the routing stage's, for the clock trees and the repair buffers still to come.
 # Every cell within 10 um of such an edge keeps two free sites on each side, and placement goes
-# on from where it stands. This repeats until the trial route is clean, at most four rounds.
+# on from where it stands. This repeats until the trial route is clean, at most six rounds. An
+# edge that stays over capacity in the next round has its padded cells take four sites: with
+# two sites and four rounds, a few edges stayed over capacity round after round while only a
+# few hundred more cells were padded each time.
 set_global_routing_layer_adjustment M2-M7 0.30
 set padded {}
 set reach [expr {10 * $dbu}]
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     with_output_to_variable log {
         global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion_trial_$round.rpt
     }
@@ -123,22 +126,39 @@ for {set round 1} {$round <= 4} {incr round} {
     set edges [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
     close $file
     set added 0
+    set widened 0
     foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $padded [$inst getName]]} {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set sites [expr {[dict exists $padded $name] ? [dict get $padded $name] : 0}]
+        if {$sites == 4} {
             continue
         }
         lassign [$inst getLocation] x y
         foreach {match x0 y0 x1 y1} $edges {
             if {$x > $x0 * $dbu - $reach && $x < $x1 * $dbu + $reach &&
                 $y > $y0 * $dbu - $reach && $y < $y1 * $dbu + $reach} {
-                dict set padded [$inst getName] 1
-                incr added
+                if {$sites == 0} {
+                    dict set padded $name 2
+                    incr added
+                } else {
+                    dict set padded $name 4
+                    incr widened
+                }
                 break
             }
         }
     }
-    puts "place: trial route $round, $overflow tracks over capacity, $added more cells padded"
-    set_placement_padding -instances [dict keys $padded] -left 2 -right 2
+    puts "place: trial route $round, $overflow tracks over capacity, $added more cells padded,\
+        $widened padded cells widened"
+    foreach sites {2 4} {
+        set names [dict keys [dict filter $padded value $sites]]
+        if {[llength $names]} {
+            set_placement_padding -instances $names -left $sites -right $sites
+        }
+    }
     global_placement -incremental -timing_driven -routability_driven -routability_max_density 0.6 \
         -routability_target_rc_metric 0.8 -density 0.5
 }

@@ -26,15 +26,35 @@ stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt
 
 # Repair on global routes
-# The repaired design is routed globally anew, for the check and the guides of detailed routing.
+# Setup, then hold to 0, then setup again, since hold repair sizes cells and took up to 38 ps of
+# setup back in trials. The repaired design is routed globally anew, for the check and the guides
+# of detailed routing.
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_hold 0
+repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement
 global_route -end_incremental
-global_route_counted $stage_dir congestion_repaired
+
+# Rows that repair filled
+# Repair puts several hundred cells into rows that placement had left just clear of congestion,
+# and one or two gcell edges could then end over capacity (four of five trial layouts of this
+# release). The cells within 5 um of such an edge keep two free sites on each side, are
+# legalized again, and the design is routed anew, at most three rounds; the last route counts.
+for {set round 1} {$round <= 3} {incr round} {
+    set overflow [global_route_overflow $stage_dir congestion_repaired]
+    if {$overflow == 0 || $round == 3} {
+        break
+    }
+    set padded [pad_near_edges $stage_dir/congestion_repaired.rpt 5 2]
+    puts "route: $overflow tracks over capacity after repair, $padded cells padded"
+    detailed_placement
+    check_placement
+}
+route_report $stage_dir congestion_repaired_rounds $round
+route_report $stage_dir congestion_repaired_overflow $overflow
 estimate_parasitics -global_routing
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_repaired.txt

@@ -63,6 +63,43 @@ if {$scan_step eq "swap"} {
         incr swapped
     }
 
+    # Clock gates
+    # Synthesis ties SE low on the gates that it infers. In shift every register takes the clock,
+    # so SE goes to scan_en, as on the RTL's own gates, and a tie cell left without loads goes.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set se [$inst findITerm SE]
+        set net [$se getNet]
+        if {$net ne "NULL" && [$net getName] eq [$scan_en getName]} {
+            continue
+        }
+        $se disconnect
+        $se connect $scan_en
+        incr gates
+        if {$net eq "NULL"} {
+            continue
+        }
+        set readers 0
+        set tie ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+            } else {
+                incr readers
+            }
+        }
+        if {!$readers && [llength [$net getBTerms]] == 0} {
+            if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "scan: SE of $gates clock gates put on scan_en"
+
     # Supplies of the new cells
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -250,34 +287,8 @@ if {$scan_step eq "stitch"} {
     close $report
 
     # Scan pins
-    # Each chain's pins move to the south edge below its own ends.
-    set dbu [$block getDbUnitsPerMicron]
-    set index 0
-    set taken {}
-    foreach bterm [$block getBTerms] {
-        if {[string match scan_* [$bterm getName]]} {
-            continue
-        }
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[$box yMin] == 0} {
-                    lappend taken [expr {[$box xMin] / double($dbu)}]
-                }
-            }
-        }
-    }
-    foreach chain $chains {
-        set ends [list "scan_in\[$index\]" [lindex $chain 0] "scan_out\[$index\]" [lindex $chain end]]
-        foreach {port inst} $ends {
-            set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
-            while {[llength [lmap other $taken {if {abs($other - $x) < 0.5} {set other} else continue}]]} {
-                set x [expr {$x + 0.5}]
-            }
-            lappend taken $x
-            place_pin -pin_name $port -layer M5 -location [list $x 0] -force_to_die_boundary
-        }
-        incr index
-    }
+    # The scan pins keep the places of release 1.2, which the floorplan gives them; the core's
+    # chains, sliced from west to east, end near them.
 
     # scan_en tree
     # Timing-driven placement may have buffered scan_en already. Those buffers go, and the tree is

@@ -110,6 +110,10 @@ proc route_report {stage_dir name value} {
 # it to zero. The router's marker file is no count, because a route that leaves no overflow
 # keeps the markers of an earlier one in it.
 proc global_route_counted {stage_dir name args} {
+    route_report $stage_dir ${name}_overflow [global_route_overflow $stage_dir $name {*}$args]
+}
+
+proc global_route_overflow {stage_dir name args} {
     with_output_to_variable log {
         global_route -congestion_report_file $stage_dir/$name.rpt -verbose {*}$args
     }
@@ -117,5 +121,47 @@ proc global_route_counted {stage_dir name args} {
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
         error "route: the global router printed no congestion table"
     }
-    route_report $stage_dir ${name}_overflow $overflow
+    return $overflow
+}
+
+# Gives every movable cell within REACH um of a gcell edge in the router's congestion report
+# SITES free sites on each side, and returns how many cells it padded.
+proc pad_near_edges {report reach sites} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $report]
+    set edges [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $file]]
+    close $file
+    set reach [expr {$reach * $dbu}]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach {match x0 y0 x1 y1} $edges {
+            if {$x > $x0 * $dbu - $reach && $x < $x1 * $dbu + $reach &&
+                $y > $y0 * $dbu - $reach && $y < $y1 * $dbu + $reach} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    if {[llength $names]} {
+        set_placement_padding -instances $names -left $sites -right $sites
+    }
+    return [llength $names]
+}
+
+# Hold repair
+# Only the ends under the margin are padded, each to the margin: left to itself the repair also
+# keeps slack in hand at ends that meet it, which put about 730 buffers on core_clk ends that met
+# the margin in release 1.1. The kit's delay cells HB1xp67 to HB4xp67, which the bar on fractional
+# drives keeps from every other step, are allowed here, since a port or macro input that needs
+# four buffers of delay needs about half as many delay cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use $::hold_cells
 }

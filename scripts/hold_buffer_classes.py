@@ -260,8 +260,8 @@ def main():
             "label": label,
             "ends": len(class_ends),
             "buffers": len(members),
-            "bufx2": sum(1 for name in members if buffers[name]["master"].startswith("BUFx2_")),
-            "bufx4": sum(1 for name in members if buffers[name]["master"].startswith("BUFx4_")),
+            "bufx2": sum(1 for name in members if buffers[name]["master"].startswith("BUF")),
+            "bufx4": sum(1 for name in members if buffers[name]["master"].startswith("HB")),
             "area": sum(buffers[name]["area"] for name in members),
             "strings": sum(1 for name in members if name in heads),
         }
@@ -339,8 +339,8 @@ def main():
         print()
 
     print(f"hold buffers {len(buffers)} in {len(heads)} strings, "
-          f"{sum(1 for b in buffers.values() if b['master'].startswith('BUFx2_'))} BUFx2 and "
-          f"{sum(1 for b in buffers.values() if b['master'].startswith('BUFx4_'))} BUFx4, "
+          f"{sum(1 for b in buffers.values() if b['master'].startswith('BUF'))} buffers and "
+          f"{sum(1 for b in buffers.values() if b['master'].startswith('HB'))} delay cells, "
           f"{sum(b['area'] for b in buffers.values()):.2f} um2")
     print(f"ends: {len(ends)} reached, {len({e for t in targets.values() for e in t})} targeted, "
           f"{len(padded)} padded; {mixed} buffers target ends of two classes")
@@ -354,7 +354,7 @@ def main():
             print(f"worst hold, {mode}, {state} buffers: {text}")
     print()
 
-    table(["class", "ends", "buffers", "BUFx2", "BUFx4", "area_um2", "strings", "kept_ss", "kept_ff",
+    table(["class", "ends", "buffers", "BUF", "HB", "area_um2", "strings", "kept_ss", "kept_ff",
            "without_worst", "fail_signoff", "fail_flow_only", "in_margin", "met", "buffers_failing", "padding_ff",
            "description"],
           [[row["class"], row["ends"], row["buffers"], row["bufx2"], row["bufx4"], number(row["area"], 2),

@@ -115,8 +115,8 @@ if {![llength $buffers]} {
 set ends {}
 foreach name $buffers {
     set master [[$block findInst $name] getMaster]
-    if {![regexp {^BUFx[24]_ASAP7_75t_} [$master getName]]} {
-        error "hold_buffer_classes: $name is a [$master getName], not BUFx2 or BUFx4"
+    if {![regexp {^(BUFx[24]|HB[1-4]xp67)_ASAP7_75t_} [$master getName]]} {
+        error "hold_buffer_classes: $name is a [$master getName], not BUFx2, BUFx4 or a delay cell HB1xp67 to HB4xp67"
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]

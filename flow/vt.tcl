@@ -1,0 +1,145 @@
+# Threshold voltages on the routed database: SLVT logic with slack to spare goes back to LVT
+#
+# Setup repair moves cells to SLVT wherever that gains time, and keeps them there once the path
+# has slack to spare. An LVT cell and its SLVT twin have the same size and pins and differ only
+# in the implant layer, so a swap keeps every wire and needs no routing. Logic cells alone are
+# swapped: registers and the clock trees keep their cells, so that no clock arrival and no
+# register's setup or hold time changes. A slower data path only gains hold.
+#
+# The swaps go in rounds, from the cells of most slack down. Each round swaps every SLVT logic
+# cell whose worst setup slack at SS is above the round's bound, times the design again, and
+# then swaps back, path by path, the cells of this stage on every path that ended under the
+# margin. The stage fails if a path stays under the margin or hold gets worse.
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/timing.tcl
+read_timing
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(SPEF_FILE)
+set stage_dir $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+stage_report $stage_dir
+file rename -force $stage_dir/timing.txt $stage_dir/timing_routed.txt
+file rename -force $stage_dir/cells.txt $stage_dir/cells_routed.txt
+
+# Setup margin at SS in ps, as the flow reads it on this stage's extraction; sign-off read the
+# worst path 2 to 3 ps lower than the flow in release 1.1.
+set margin 10.0
+set bounds {60.0 40.0 25.0 18.0}
+
+proc worst_slack {corner delay} {
+    set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
+    set worst inf
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+set hold_before [worst_slack ff min]
+
+# Candidates: SLVT cells that are neither registers, clock gates nor clock tree cells
+proc candidates {} {
+    set found {}
+    foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+        set master [get_property $cell ref_name]
+        if {[string match FILLER* $master] || [string match ICG* $master] ||
+            [string match *DF* $master] || [string match SDF* $master]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {[string match clkbuf_* $name] || [string match macro_clock_* $name]} {
+            continue
+        }
+        lappend found $cell
+    }
+    return $found
+}
+
+proc cell_slack {cell} {
+    set worst inf
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF"} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+set swapped [dict create]
+set report [open $stage_dir/vt.txt w]
+puts $report [format "%-8s %9s %9s %9s %10s" bound swapped back total wns_ps]
+foreach bound $bounds {
+    set round {}
+    foreach cell [candidates] {
+        if {[cell_slack $cell] > $bound} {
+            lappend round $cell
+        }
+    }
+    foreach cell $round {
+        set master [get_property $cell ref_name]
+        replace_cell $cell [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+        dict set swapped [get_full_name $cell] $master
+    }
+
+    # Paths under the margin get their cells of this stage back, the worst paths first.
+    set back 0
+    for {set pass 0} {$pass < 50} {incr pass} {
+        set paths [find_timing_paths -scenes ss -path_delay max -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $paths]} {
+            break
+        }
+        set changed 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set name [get_full_name [$pin instance]]
+                if {[dict exists $swapped $name]} {
+                    replace_cell [get_cells $name] [dict get $swapped $name]
+                    dict unset swapped $name
+                    incr changed
+                }
+            }
+        }
+        incr back $changed
+        if {!$changed} {
+            break
+        }
+    }
+    set wns [worst_slack ss max]
+    puts $report [format "%-8.1f %9d %9d %9d %10.1f" $bound [llength $round] $back [dict size $swapped] $wns]
+    flush $report
+}
+close $report
+
+set wns [worst_slack ss max]
+set hold [worst_slack ff min]
+puts "vt: [dict size $swapped] cells from SLVT to LVT, setup at SS $wns ps, hold at FF $hold ps"
+if {$wns < $margin} {
+    error "vt: setup at SS is $wns ps after the swaps, under the margin of $margin ps"
+}
+if {$hold < $hold_before} {
+    error "vt: hold at FF fell from $hold_before to $hold ps"
+}
+set list [open $stage_dir/swapped.txt w]
+dict for {name master} $swapped {
+    puts $list "$name $master"
+}
+close $list
+
+# Fillers again, as each threshold voltage has its own implant
+remove_fillers
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
+    FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+write_db $stage_dir/belukha_ec.odb
+write_def $stage_dir/belukha_ec.def
+stage_report $stage_dir
