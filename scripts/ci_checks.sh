@@ -21,6 +21,7 @@ signoff_check early signoff/belukha_ec.toml --early build/5_place/belukha_ec.def
 check reset-x make reset-x reset-x-bad
 check docs scripts/check_docs.sh
 check scan-shift make scan-shift scan-shift-bad NETLIST=build/5_place/belukha_ec.v
+check footprint python3 scripts/footprint.py compare tests/reference/footprint_1.2.txt build/5_place/belukha_ec.def
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]

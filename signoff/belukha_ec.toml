@@ -7,3 +7,13 @@ patience = 4
 synth = "build/1_synth/belukha_ec.v"
 def = "build/final/belukha_ec.def"
 gds = "build/final/belukha_ec.gds"
+
+# Goals of release 1.3, the recovery of power and area on a new base layout. Release 1.2 drew
+# 129.3 mW and had 13,712 um2 of cells.
+[[goal]]
+figure = "power_mw"
+max = 125.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13300

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Cell and hold buffer counts of a final layout against the release's bounds.
+
+check_counts.py DEF --max-cells N --max-hold N
+
+Cells are the placed instances less fill and tap cells, macros included (release 1.1 had 90,465:
+90,457 standard cells and the eight macros). Hold buffers are the cells that hold repair names
+hold<N>, buffers and delay cells alike. Prints a PASS or MISS line for each bound and exits 1 on
+a miss or on a DEF that it cannot read.
+"""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("def_file")
+    parser.add_argument("--max-cells", type=int, required=True)
+    parser.add_argument("--max-hold", type=int, required=True)
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"counts: {args.def_file} has no COMPONENTS section")
+    components = re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        sys.exit(f"counts: {len(components)} components read, the DEF declares {section.group(1)}")
+    cells = [(name, master) for name, master in components
+             if not master.startswith(("FILLER", "TAPCELL"))]
+    macros = sum(1 for _, master in cells if master.startswith("fakeram"))
+    hold = [name for name, _ in cells if re.fullmatch(r"hold\d+", name)]
+    delay = sum(1 for name, master in cells if re.fullmatch(r"hold\d+", name) and master.startswith("HB"))
+
+    misses = 0
+    line = f"cells {len(cells)} ({len(cells) - macros} standard cells and {macros} macros), at most {args.max_cells}"
+    if len(cells) <= args.max_cells:
+        print(f"PASS {line}")
+    else:
+        print(f"MISS {line}")
+        misses += 1
+    line = f"hold buffers {len(hold)} ({delay} of them delay cells), at most {args.max_hold}"
+    if len(hold) <= args.max_hold:
+        print(f"PASS {line}")
+    else:
+        print(f"MISS {line}")
+        misses += 1
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
