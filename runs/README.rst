@@ -27,16 +27,28 @@ r11 whole sign-off       +35.2    0        +5.5          0 tracks  0; pass 89,19
 r12 release sign-off     +35.2    0        +5.5          0 tracks  0; pass 89,190 placed; die 43,802 um2 ``r11_signoff.rst``
 r13 whole sign-off       +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
 r14 release sign-off     +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
-r15 ECO 1.2 sign-off     +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
-r16 DRC draws, 1.2       \-       \-       \-            \-        0 (24)  90,529 placed                 ``r16_drc_coverage.rst``
-r17 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
+r15 ECO 1.2 sign-off     +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
+r16 DRC draws, 1.2       \-       \-       \-            \-        0 (24)  90,537 placed                 ``r16_drc_coverage.rst``
+r17 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
 r18 whole sign-off, 1.1  +28.9    0        +5.7          0 tracks  0; pass 90,465 placed; die 43,802 um2 ``r13_signoff.rst``
-r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
-r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,529 placed; die 43,802 um2 ``r15_eco12.rst``
+r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
+r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
+r21 whole sign-off, 1.3  +14.4    0        +2.5          0 tracks  0; open 88,811 placed; die 43,802 um2 ``r21_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
-``signoff.csv`` holds the figures of r13 (``belukha_ec``) and of r15
-(``belukha_ec-eco12``), written by ``signoff run --record``; r14's release
+``signoff.csv`` holds the figures of r21 (``belukha_ec``, release 1.3; r13's
+until then) and of r15 (``belukha_ec-eco12``), written by ``signoff run
+--record``; r14's release
 run, r17, r18, r19 and r20 compared their figures with them. ``r13_hold_buffers.rst``
 classes the hold buffers of the r13 layout by the ends that they pad. r16's
 DRC entry gives the violations over its draws, and their number.
+
+Placed cells count the standard cells without taps and fill, and the eight
+macros. For r13 the flow's report of the ECO stage (``build/9_eco/cells.txt``,
+which leaves the macros out) gives 90,457, so 90,465 placed. Up to the
+release 1.3 work the rows of r15 to r20 gave 90,529, the figure of the 1.2
+ECO stage's report (``build/eco12/2_eco/cells.txt`` at commit 0a12d86), which
+leaves the macros out as well: 90,457 and the ECO's 72 cells. With the
+macros, as the other rows count, 1.2 has 90,537 placed cells; the rows now
+say so. The 1.2 layout rebuilt at commit 0a12d86 for release 1.3 gave both
+reports' figures again.

@@ -175,6 +175,8 @@ def main():
             if master.startswith("TIE"):
                 return "tie cells"
             return "synthesized logic"
+        if master.startswith("TIE"):
+            return "tie cells"
         for label, pattern in ADDED:
             if re.match(pattern, name):
                 return label
