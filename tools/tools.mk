@@ -10,6 +10,10 @@ layout = laypnr -threads 8 -no_splash -exit $(1)
 # moves the registers at the ports away from the clock's mean arrival.
 tree_options = -max_skew 30
 
+# Hold repair options beyond OpenROAD's. Without this one the repair also pads ends that meet the
+# margin, to keep slack in hand there.
+hold_options = -hold_missed_only
+
 # Synthesis message that a constraint names nothing or failed
 synthesis_unmatched = SDC-002
 
