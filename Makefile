@@ -47,9 +47,9 @@ FLOORPLAN_KEY := $(call key,flow/floorplan.tcl flow/pins.tcl $(FUNC_SDC),$(SYNTH
 PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
-CTS_KEY := $(call key,flow/cts.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options))
-ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY))
-ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY))
+CTS_KEY := $(call key,flow/cts.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options) $(hold_options))
+ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
+ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
 VT_KEY := $(call key,flow/vt.tcl flow/timing.tcl $(FUNC_SDC),$(ECO_KEY))
 
 SYNTH_DIR := $(BUILD)/1_synth
@@ -151,7 +151,7 @@ $(PLACE_DONE): | $(SCAN_DONE)
 $(CTS_DONE): | $(PLACE_DONE)
 	$(call stage_begin,$(CTS_DIR))
 	INPUT_DB=$(PLACE_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(CTS_DIR) FLOW_DIR=flow \
-		TREE_OPTIONS="$(tree_options)" \
+		TREE_OPTIONS="$(tree_options)" HOLD_OPTIONS="$(hold_options)" \
 		$(call layout,flow/cts.tcl) > $(CTS_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(CTS_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(CTS_DIR),$@)
@@ -159,6 +159,7 @@ $(CTS_DONE): | $(PLACE_DONE)
 $(ROUTE_DONE): | $(CTS_DONE)
 	$(call stage_begin,$(ROUTE_DIR))
 	INPUT_DB=$(CTS_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ROUTE_DIR) FLOW_DIR=flow \
+		HOLD_OPTIONS="$(hold_options)" \
 		$(call layout,flow/route.tcl) > $(ROUTE_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(ROUTE_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(ROUTE_DIR),$@)
@@ -166,6 +167,7 @@ $(ROUTE_DONE): | $(CTS_DONE)
 $(ECO_DONE): | $(ROUTE_DONE)
 	$(call stage_begin,$(ECO_DIR))
 	INPUT_DB=$(ROUTE_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ECO_DIR) FLOW_DIR=flow \
+		HOLD_OPTIONS="$(hold_options)" \
 		$(call layout,flow/eco.tcl) > $(ECO_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(ECO_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(ECO_DIR),$@)

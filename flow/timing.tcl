@@ -154,14 +154,14 @@ proc pad_near_edges {report reach sites} {
 }
 
 # Hold repair
-# Only the ends under the margin are padded, each to the margin: left to itself the repair also
-# keeps slack in hand at ends that meet it, which put about 730 buffers on core_clk ends that met
-# the margin in release 1.1. The kit's delay cells HB1xp67 to HB4xp67, which the bar on fractional
+# Only the ends under the margin are padded, each to the margin (the router's options of
+# HOLD_OPTIONS): left to itself the repair also keeps slack in hand at ends that meet it, which
+# put about 730 buffers on core_clk ends that met the margin in release 1.1. The kit's delay cells HB1xp67 to HB4xp67, which the bar on fractional
 # drives keeps from every other step, are allowed here, since a port or macro input that needs
 # four buffers of delay needs about half as many delay cells.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}$::env(HOLD_OPTIONS)
     set_dont_use $::hold_cells
 }
