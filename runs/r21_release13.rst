@@ -256,7 +256,11 @@ r21 gave **SIGNOFF OPEN**: 26 checks passed, and the one item open is the
 goal ``cell_area_um2`` (13,483 um2 against 13,300), which ``signoff/pending``
 lists. Of our own checks that ``make signoff`` runs after it, ten passed and
 one is open, ``counts``, with 88,811 cells against 86,000 (listed too); its
-hold buffer bound passed. The run took 47 minutes.
+hold buffer bound passed. The run took 47 minutes. Sign-off gives the cells
+as ``placed_cells`` (88,803, without the macros), so after r21 the cell bound
+moved from our own check into sign-off's goals (at most 85,992 placed cells,
+86,000 with the macros), where it is listed as open; ``counts`` keeps the
+hold buffers.
 
 ================================== ================ ================ ===============
 Figure                             base             r21              source

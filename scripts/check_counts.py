@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Cell and hold buffer counts of a final layout against the release's bounds.
+"""Hold buffer count of a final layout against the release's bound, with its cells.
 
-check_counts.py DEF --max-cells N --max-hold N
+check_counts.py DEF --max-hold N
 
 Cells are the placed instances less fill and tap cells, macros included (release 1.1 had 90,465:
 90,457 standard cells and the eight macros). Hold buffers are the cells that hold repair names
-hold<N>, buffers and delay cells alike. Prints a PASS or MISS line for each bound and exits 1 on
-a miss or on a DEF that it cannot read.
+hold<N>, buffers and delay cells alike. Sign-off bounds the cells (placed_cells, without the
+macros); this check prints them and bounds the hold buffers, with a PASS or MISS line, and exits
+1 on a miss or on a DEF that it cannot read.
 """
 import argparse
 import re
@@ -16,7 +17,6 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--max-hold", type=int, required=True)
     args = parser.parse_args()
 
@@ -34,12 +34,7 @@ def main():
     delay = sum(1 for name, master in cells if re.fullmatch(r"hold\d+", name) and master.startswith("HB"))
 
     misses = 0
-    line = f"cells {len(cells)} ({len(cells) - macros} standard cells and {macros} macros), at most {args.max_cells}"
-    if len(cells) <= args.max_cells:
-        print(f"PASS {line}")
-    else:
-        print(f"MISS {line}")
-        misses += 1
+    print(f"cells {len(cells)}: {len(cells) - macros} standard cells and {macros} macros")
     line = f"hold buffers {len(hold)} ({delay} of them delay cells), at most {args.max_hold}"
     if len(hold) <= args.max_hold:
         print(f"PASS {line}")

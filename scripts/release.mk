@@ -1,8 +1,8 @@
-# Release 1.3's own checks and reports: cell and hold buffer counts, the footprint against release
-# 1.2's, cells by class and power by group and unit
+# Release 1.3's own checks and reports: hold buffer count, the footprint against release 1.2's,
+# cells by class and power by group and unit. Sign-off bounds the cells (placed_cells); the count
+# check prints them too.
 
 RELEASE_DIR := $(BUILD)/release
-MAX_CELLS := 86000
 MAX_HOLD_BUFFERS := 900
 FOOTPRINT_REFERENCE := tests/reference/footprint_1.2.txt
 SIGNOFF_POWER ?= $(BUILD)/signoff/belukha_ec/power/instances.tsv
@@ -10,21 +10,19 @@ MACRO_MW := 6
 
 .PHONY: check-counts check-counts-bad check-footprint check-footprint-bad cell-classes power-breakdown
 
-# Cells (macros included, taps and fill left out) and hold buffers of the final layout
+# Hold buffers of the final layout, and its cells (macros included, taps and fill left out)
 check-counts: $(FINAL_DONE)
-	python3 scripts/check_counts.py $(FINAL_DIR)/$(DESIGN).def --max-cells $(MAX_CELLS) \
-		--max-hold $(MAX_HOLD_BUFFERS)
+	python3 scripts/check_counts.py $(FINAL_DIR)/$(DESIGN).def --max-hold $(MAX_HOLD_BUFFERS)
 
-# The check must fail on a copy of the final DEF with 2,000 more hold buffers and name both bounds.
+# The check must fail on a copy of the final DEF with 2,000 more hold buffers.
 check-counts-bad: $(FINAL_DONE)
 	rm -rf $(RELEASE_DIR)/counts_bad && mkdir -p $(RELEASE_DIR)/counts_bad
 	python3 tests/cases/more_hold_buffers.py $(FINAL_DIR)/$(DESIGN).def 2000 \
 		> $(RELEASE_DIR)/counts_bad/$(DESIGN).def
-	if python3 scripts/check_counts.py $(RELEASE_DIR)/counts_bad/$(DESIGN).def --max-cells $(MAX_CELLS) \
+	if python3 scripts/check_counts.py $(RELEASE_DIR)/counts_bad/$(DESIGN).def \
 		--max-hold $(MAX_HOLD_BUFFERS) > $(RELEASE_DIR)/counts_bad/report.txt; then \
 		echo "the count check passed a layout with 2,000 more hold buffers"; exit 1; fi
 	grep -q '^MISS hold buffers' $(RELEASE_DIR)/counts_bad/report.txt
-	grep -q '^MISS cells' $(RELEASE_DIR)/counts_bad/report.txt
 	@echo "the count check found the added hold buffers"
 
 # Outline, pins, pin order and supply straps against release 1.2's final layout

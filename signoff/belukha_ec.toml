@@ -17,3 +17,9 @@ max = 125.0
 [[goal]]
 figure = "cell_area_um2"
 max = 13300
+
+# 86,000 cells in the final layout with the eight macros, which placed_cells leaves out (1.1:
+# 90,457 and the macros)
+[[goal]]
+figure = "placed_cells"
+max = 85992
