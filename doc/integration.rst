@@ -5,8 +5,9 @@ belukha_ec is a hard block of 263.358 x 166.32 um (43,801.7 um2) in ASAP7,
 and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
-fixed since RTL freeze. Pin positions and every figure marked with a run,
-such as r13, come from the current layout and will move when it is rebuilt.
+fixed since RTL freeze, and the pins since release 1.0. Every figure marked
+with a run, such as r21, comes from the current layout and will move when it
+is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
 
@@ -24,14 +25,13 @@ parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
-Release 1.2 changes only the saturation of ``eq_data``, to -127..127, by an
-ECO on this layout. ``make eco12-views`` writes its views, the same files,
-into ``build/eco12/views``. Its abstract equals that of 1.1 byte for byte,
-so the top's floorplan, pins and grid stay as they are. Its GDS, netlist
-(72 more cells beside the east row), parasitics and timing models are those
-of the ECO's layout, and the models are checked against its timing as for
-1.1. The equalizer can take every ``eq_data`` sample as a value of -127 to
-127.
+Release 1.3 (the current layout, r21) has the function of release 1.2
+(each ``eq_data`` sample saturates to -127..127) and a new layout. Its
+outline, pins, pin order and M7 supply straps are those of 1.2, which the
+footprint check compares with 1.2's final layout, so the top's floorplan,
+pins and grid stay as they are. Its GDS, netlist, parasitics and timing
+models are new. Releases 1.1 and 1.2 are rebuilt from commit 0a12d86 (see
+the README).
 
 Outline and pins
 ----------------
@@ -292,7 +292,10 @@ them in the top.
 
 The specification assumes 6 mW in each macro. Sign-off adds it to the
 model's own power on the workload run, and the power and IR figures below
-carry the sum.
+carry the sum. From release 1.3 each of the three profile macros takes the
+clock through an ICGx4 of its own, enabled by its chip enable
+(``u_profile_store.g_macro[N].u_macro_gate``), and is clocked only in the
+cycles that access it; the real SRAM's clock pin then sees a gated clock.
 
 IR drop
 -------
@@ -308,7 +311,7 @@ Not checked
 - Part of sign-off's comparison of the RTL with the final netlist. It proves
   every output and all but 129 of 39,169 compare points. The other 129, bits
   of the slots' step products, rest on 20,000 random cycles of simulation
-  that showed no difference (r13).
+  that showed no difference (r13; r21 passed the same check).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -331,8 +334,8 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r13, whose floorplan stage is r08's), at their
-centres in um from the lower left corner:
+Pins (r08, and the same in r13, r20 and r21, whose floorplans keep r08's
+places), at their centres in um from the lower left corner:
 
 ========= ===================================================================
 Edge      Positions
@@ -349,27 +352,27 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r13, ps). Insertion is the latest arrival at any register with the
+Clocks (r21, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 288.8 / 172.9     255.4 / 151.6 27.0 / 17.8
-``rxl_clk0``   448    141.6 / 85.7      128.5 / 76.9  3.8 / 4.2
-``rxl_clk1``   448    145.0 / 88.4      131.9 / 79.4  4.1 / 3.7
-``rxl_clk2``   448    151.7 / 92.2      137.9 / 82.6  4.2 / 5.3
-``rxl_clk3``   448    122.6 / 72.5      110.4 / 65.0  3.1 / 2.9
-``apb_clk``    94     \-                80.9 / 45.4   1.9 / 1.6
+``core_clk``   10,724 278.1 / 168.1     242.9 / 144.1 29.5 / 27.3
+``rxl_clk0``   448    140.8 / 85.4      128.3 / 76.8  2.9 / 5.1
+``rxl_clk1``   448    145.3 / 87.3      131.9 / 78.9  4.5 / 3.3
+``rxl_clk2``   448    151.5 / 92.5      137.3 / 82.2  5.4 / 8.5
+``rxl_clk3``   448    141.4 / 84.9      129.2 / 76.5  3.5 / 3.1
+``apb_clk``    94     \-                101.1 / 57.3  4.3 / 2.6
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 7.0 ps (SS) and 4.9 ps (FF) from their clock's
-mean arrival by our figures, and 6.4 ps (SS) by sign-off's, the farthest on
-``core_clk``. A lane's data-minus-clock delay spreads over at most 2.6 ps
-(SS) and 2.4 ps (FF) (r13).
+Port registers lie at most 13.6 ps (SS) and 8.3 ps (FF) from their clock's
+mean arrival by our figures, and 13.3 ps (SS) by sign-off's, the farthest on
+``core_clk``. A lane's data-minus-clock delay spreads over at most 12.7 ps
+(SS) and 6.7 ps (FF) (r21).
 
-Scan chains (r13):
+Scan chains (r21):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -380,23 +383,24 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r13):
+Sign-off (r21):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +28.9 ps
-hold slack, worst (FF)                       +5.7 ps
-port register from mean clock arrival (SS)   6.4 ps, on ``core_clk``
-power, workload run (TT)                     129.2 mW
-power of each macro, model and 6 mW          9.1 to 9.2 mW (model 3.1 to 3.2 mW),
-                                             73.1 mW for the eight
-supply current at 0.7 V                      185 mA a net, about 11.5 mA a strap
-static IR drop, ``VSS`` / ``VDD``            1.99% (13.9 mV) / 1.99% (14.0 mV)
-worst IR drop                                both nets at (185.0, 76.4), at the
-                                             south edge of ``hist1``
-DRC windows checked                          92 of 459
-DRC markers not judged                       37,393 in 11 rules
-cells placed                                 90,465
-utilization                                  59.8%
+setup slack, worst (SS, ``func``)            +14.4 ps
+hold slack, worst (FF)                       +2.5 ps
+port register from mean clock arrival (SS)   13.3 ps, on ``core_clk``
+power, workload run (TT)                     115.0 mW
+power of the macros, model and 6 mW each     64.2 mW for the eight (the three
+                                             profile macros 18.5 mW)
+static IR drop, ``VSS`` / ``VDD``            2.63% (18.4 mV) / 2.50% (17.5 mV)
+worst IR drop                                both nets at (217.9, 163.1), at the
+                                             north edge above the macro row
+DRC windows checked                          92 of 459 (``runs/r22_drc_coverage.rst``
+                                             for more draws)
+DRC markers not judged                       40,103 in 12 rules
+supply current at 0.7 V                      164 mA a net, about 10.3 mA a strap
+cells placed                                 88,803 and the eight macros
+utilization                                  59.3%
 ============================================ =====================================
