@@ -326,4 +326,16 @@ Sign-off's worst setup path lies 4.4 ps above the threshold stage's margin
 as the flow reads it, and hold keeps 2.5 ps at FF against 4 ps in the flow's
 ECO: the flow reads macro inputs a little optimistic at FF.
 
+Proofs
+------
+
+r21's own checks proved the final netlist equal to the RTL
+(``equivalence-final``, the 533 inferred clock gates taken as enables of
+their registers). ``make equivalence-frozen`` on the sources of commit
+8f60287 proved the synthesized netlist equal to the frozen RTL with 1.2's
+saturation change and the macro gates of commit 87f51ea applied, and to the
+RTL itself, both EQUIVALENT. Before the gates were applied to the frozen
+files, the proof failed as it must, at the clock pins of the three profile
+macros, which the checker compares as pins.
+
 DRC coverage of the 1.3 layout is in ``r22_drc_coverage.rst``.
