@@ -315,6 +315,23 @@ Cells by class in r21::
     standard cells (no taps)      88,803   13,482.7
     tap cells                      5,805      169.3
 
+Hold cells in r21 by the ends they pad (``make hold-buffers``; "fail" counts
+the ends that miss at sign-off without any hold cell, at SS or FF)::
+
+    class                 ends  cells  buffers/delay  um2   fail  within margin  met
+    macro inputs           525    509      299/210   41.6    451             33   41
+    scan links             197    206       20/186   14.2     72            112   13
+    scan_in to first SI     17     26        0/26     2.0     17              0    0
+    core_clk ports          49     92        0/92     7.9     49              0    0
+    core_clk flop to flop   62     56        2/54     4.0      0             28   34
+
+Of the 889 cells, 662 pad ends that fail without them. Against r13 the
+macro inputs fail at 451 ends, not 83: in 1.3 the ends of the histogram and
+profile macros see up to 25 ps less hold without padding, which was not
+looked into further. 88 padded ends meet hold on the extracted wires
+without their cells (41 macro inputs, 13 scan links, 34 flop-to-flop ends);
+those cells went in on the estimates of the earlier stages.
+
 Clock figures (``make figures``, r21): core_clk skew 29.5 / 27.3 ps at SS /
 FF, insertion 278.1 / 168.1 ps; the lane clocks' skew at most 5.4 / 8.5 ps,
 insertion at most 151.5 ps at SS; lane spread at most 12.7 ps (lane 1, SS);
