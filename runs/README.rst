@@ -34,12 +34,13 @@ r18 whole sign-off, 1.1  +28.9    0        +5.7          0 tracks  0; pass 90,46
 r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
 r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
 r21 whole sign-off, 1.3  +14.4    0        +2.5          0 tracks  0; open 88,811 placed; die 43,802 um2 ``r21_release13.rst``
+r23 release sign-off     +14.4    0        +2.5          0 tracks  0; fail 88,811 placed; die 43,802 um2 ``r21_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r21 (``belukha_ec``, release 1.3; r13's
 until then) and of r15 (``belukha_ec-eco12``), written by ``signoff run
 --record``; r14's release
-run, r17, r18, r19 and r20 compared their figures with them. ``r13_hold_buffers.rst``
+run, r17, r18, r19, r20 and r23 compared their figures with them. ``r13_hold_buffers.rst``
 classes the hold buffers of the r13 layout by the ends that they pad. r16's
 DRC entry gives the violations over its draws, and their number.
 

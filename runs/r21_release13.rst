@@ -343,6 +343,18 @@ Sign-off's worst setup path lies 4.4 ps above the threshold stage's margin
 as the flow reads it, and hold keeps 2.5 ps at FF against 4 ps in the flow's
 ECO: the flow reads macro inputs a little optimistic at FF.
 
+Release run r23
+---------------
+
+r23 was ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a fresh clone of
+commit 44d48bc, where the cell bound had become a sign-off goal. It built the
+same layout (its final DEF equals r21's byte for byte) and gave **SIGNOFF
+FAIL**: 27 checks passed, ``record`` among them (22 figures equal to r21's),
+and ``goals`` failed on the two goals that ``signoff/pending`` lists, cell
+area and placed cells, since the release bars admit no open item. All eleven
+of our own checks passed (``counts`` now bounds the hold cells alone). The run
+took 43 minutes. Release 1.3 is not released while those two goals are open.
+
 Proofs
 ------
 
