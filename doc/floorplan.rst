@@ -76,8 +76,12 @@ South     ``apb_*``, ``scan_*`` (M5)
 The transmit tap feeds the history writer, which stands in the column
 between ``hist2`` and ``hist3``, so its pins sit above that column and its
 wires run straight down it rather than along the narrow margin above the
-macro row. The equalizer's pins face the output row. Each chain's scan pins
-are placed below the chain's own first and last flop.
+macro row. The equalizer's pins face the output row. Up to release 1.2 each
+chain's scan pins were placed below the chain's own first and last flop.
+From release 1.3 the floorplan places every signal pin where release 1.2 has
+it (``flow/pins.tcl``, written from 1.2's final DEF), scan pins included, and
+the core's chains, sliced from west to east, end near their pins; placed
+anew, the pins would take another order with every netlist.
 
 Placement
 ---------
