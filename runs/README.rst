@@ -34,6 +34,7 @@ r18 whole sign-off, 1.1  +28.9    0        +5.7          0 tracks  0; pass 90,46
 r19 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
 r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,537 placed; die 43,802 um2 ``r15_eco12.rst``
 r21 whole sign-off, 1.3  +14.4    0        +2.5          0 tracks  0; open 88,811 placed; die 43,802 um2 ``r21_release13.rst``
+r22 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  88,811 placed                 ``r22_drc_coverage.rst``
 r23 release sign-off     +14.4    0        +2.5          0 tracks  0; fail 88,811 placed; die 43,802 um2 ``r21_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
