@@ -46,10 +46,10 @@ SYNTH_KEY := $(call key,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),$(LIB_
 FLOORPLAN_KEY := $(call key,flow/floorplan.tcl flow/pins.tcl $(FUNC_SDC),$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
-PLACE_KEY := $(call key,flow/place.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
-CTS_KEY := $(call key,flow/cts.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options) $(hold_options))
-ROUTE_KEY := $(call key,flow/route.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
-ECO_KEY := $(call key,flow/eco.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
+PLACE_KEY := $(call key,flow/place.tcl flow/cells.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
+CTS_KEY := $(call key,flow/cts.tcl flow/cells.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options) $(hold_options))
+ROUTE_KEY := $(call key,flow/route.tcl flow/cells.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
+ECO_KEY := $(call key,flow/eco.tcl flow/cells.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
 VT_KEY := $(call key,flow/vt.tcl flow/timing.tcl $(FUNC_SDC),$(ECO_KEY))
 
 SYNTH_DIR := $(BUILD)/1_synth

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/timing.tcl
 read_timing
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+source $::env(FLOW_DIR)/cells.tcl
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -141,7 +141,7 @@ file rename -force $stage_dir/timing.txt $stage_dir/timing_tree.txt
 # and scan links that met hold by some picoseconds on the extracted wires (the release 1.1 record
 # of hold buffers, and the trials of 1.3). Routing repairs hold to 0 on global routes, and the
 # ECO to 4 ps on the extracted wires.
-repair_timing -setup -skip_last_gasp
+repair_setup
 repair_hold -10
 detailed_placement
 check_placement

@@ -7,7 +7,7 @@ read_timing
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+source $::env(FLOW_DIR)/cells.tcl
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
 # missed by 0.1 ps with a margin of 2 ps.
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+repair_setup
 repair_hold 4
 detailed_placement
 check_placement

@@ -7,7 +7,7 @@ foreach lib $::env(LIB_FILES) {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+source $::env(FLOW_DIR)/cells.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Output row

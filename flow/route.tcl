@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 read_timing
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+source $::env(FLOW_DIR)/cells.tcl
 set stage_dir $::env(STAGE_DIR)
 
 # Layers
@@ -31,9 +31,9 @@ file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt
 # of detailed routing.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_setup
 repair_hold 0
-repair_timing -setup -skip_last_gasp
+repair_setup
 detailed_placement
 check_placement
 global_route -end_incremental
