@@ -39,7 +39,10 @@ set_timing_derate -late -net_delay 1.10
 # stage puts SE on scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-synthesize -effort high -stages $out_dir/stages
+# Effort max searches longer on the sized cells and keeps the better of its build and those at
+# high and medium. Over seeds 0 to 2 it gave 22 um2 and 270 cells less than high on the mean (at
+# seed 1 it kept the build at high; runs/r24_release13.rst).
+synthesize -effort max -stages $out_dir/stages
 report_results
 report_estimate > $out_dir/estimate.txt
 write_netlist $out_dir/belukha_ec.v
