@@ -29,8 +29,39 @@ foreach inst [$block getInsts] {
 # Repair
 # Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
 # missed by 0.1 ps with a margin of 2 ps.
+#
+# Macro inputs first. Sign-off reads the long clock and data paths into the macros, whose hold
+# time is 50 ps, some 2% faster at FF than this stage does: in r24 a histogram macro's data input
+# met hold by 4.2 ps here and missed by 0.4 ps in sign-off, the only end that missed. Each macro
+# input under 8 ps at FF takes a delay cell in front of its pin. A cell in front of one pin takes
+# that pin's load off a net that feeds other macros too, whose inputs then come earlier, so the
+# ends are timed again, for up to four rounds. Hold repair to the margin follows for all ends.
 global_route -start_incremental
 repair_setup
+unset_dont_use $::hold_cells
+set macro_cells 0
+for {set round 1} {$round <= 4} {incr round} {
+    set macro_ends {}
+    foreach path [find_timing_paths -scenes ff -path_delay min -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max 8] {
+        set pin [get_property $path endpoint]
+        if {[get_property $path slack] < 8 && ![$pin is_top_level_port] &&
+            [get_property [$pin instance] ref_name] eq "fakeram_256x128"} {
+            lappend macro_ends $pin
+        }
+    }
+    if {![llength $macro_ends]} {
+        break
+    }
+    foreach pin $macro_ends {
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_macro \
+            -net_name hold_macro
+    }
+    incr macro_cells [llength $macro_ends]
+    puts "eco: round $round, [llength $macro_ends] macro inputs under 8 ps at FF took a delay cell"
+}
+set_dont_use $::hold_cells
+puts "eco: $macro_cells delay cells at macro inputs"
 repair_hold 4
 detailed_placement
 check_placement

@@ -20,7 +20,7 @@ STEPS = [
     ("setup repair, buffers", r"(rebuffer|split|wire|place|buffer)\d+$"),
     ("setup repair, rebuilt logic", r"remap\d+$"),
     ("macro pin tie cells", r"g_hist\[\d+\]\.u_hist\.u_sram\.u_macro_\d+$"),
-    ("hold repair", r"hold\d+$"),
+    ("hold repair", r"hold(?:_macro)?\d+$"),
 ]
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
@@ -62,7 +62,7 @@ def main():
     def end_pins(name, depth=0):
         found = set()
         for load, pin in loads.get(output_net.get(name), []):
-            if re.match(r"hold\d+$", load) and depth < 64:
+            if re.match(r"hold(?:_macro)?\d+$", load) and depth < 64:
                 found |= end_pins(load, depth + 1)
             else:
                 found.add(pin)
@@ -77,7 +77,7 @@ def main():
         counts[step] += 1
         if step == "hold repair":
             fed = driver.get(next((net.strip() for pin, net in final[name][1] if pin == "A"), ""))
-            if fed and re.match(r"hold\d+$", fed):
+            if fed and re.match(r"hold(?:_macro)?\d+$", fed):
                 continue
             ends = end_pins(name)
             hold_ends["SI" if ends == {"SI"} else "other" if "SI" not in ends else "SI and other"] += 1

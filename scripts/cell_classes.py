@@ -35,7 +35,7 @@ ADDED = [
     ("setup repair buffers", r"rebuffer\d+$"),
     ("setup repair, split and other buffers", r"(split|wire|place|buffer)\d+$"),
     ("setup repair, rebuilt logic", r"remap\d+$"),
-    ("hold buffers", r"hold\d+$"),
+    ("hold buffers", r"hold(?:_macro)?\d+$"),
     ("delay cells", r"delay\d+$"),
     ("tie cells", r".*u_macro_\d+$"),
 ]

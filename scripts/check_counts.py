@@ -30,8 +30,8 @@ def main():
     cells = [(name, master) for name, master in components
              if not master.startswith(("FILLER", "TAPCELL"))]
     macros = sum(1 for _, master in cells if master.startswith("fakeram"))
-    hold = [name for name, _ in cells if re.fullmatch(r"hold\d+", name)]
-    delay = sum(1 for name, master in cells if re.fullmatch(r"hold\d+", name) and master.startswith("HB"))
+    hold = [name for name, _ in cells if re.fullmatch(r"hold(?:_macro)?\d+", name)]
+    delay = sum(1 for name, master in cells if re.fullmatch(r"hold(?:_macro)?\d+", name) and master.startswith("HB"))
 
     misses = 0
     print(f"cells {len(cells)}: {len(cells) - macros} standard cells and {macros} macros")

@@ -147,7 +147,7 @@ def stage_of(paths):
             text = open(path).read()
         except OSError as error:
             fail(f"cannot read {path}: {error}")
-        names = re.findall(r"^\s*-\s+(hold\d+)\s", text, re.M)
+        names = re.findall(r"^\s*-\s+(hold(?:_macro)?\d+)\s", text, re.M)
         if not names:
             fail(f"{path} holds no hold buffer")
         label = os.path.basename(os.path.dirname(os.path.abspath(path)))
@@ -246,7 +246,7 @@ def main():
         buffer_class[name] = classes[0] if classes else "untimed"
 
     # Strings: a head is a hold buffer driven by something else
-    heads = {name for name, buffer in buffers.items() if not re.match(r"hold\d+/", buffer["driver"])}
+    heads = {name for name, buffer in buffers.items() if not re.match(r"hold(?:_macro)?\d+/", buffer["driver"])}
 
     scenarios = [(mode, corner) for mode in MODES for corner in CORNERS]
     summary = []

@@ -100,13 +100,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffers {}
 foreach inst [$block getInsts] {
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[regexp {^hold(_macro)?\d+$} [$inst getName]]} {
         lappend buffers [$inst getName]
     }
 }
 set buffers [lsort -dictionary $buffers]
 if {![llength $buffers]} {
-    error "hold_buffer_classes: no instance named hold<N> in $odb"
+    error "hold_buffer_classes: no instance named hold<N> or hold_macro<N> in $odb"
 }
 
 # Each buffer's ends are found through the timing graph, so that logic between a buffer and
