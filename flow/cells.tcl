@@ -4,9 +4,9 @@
 # DFFHQx4 has no scan twin, and the asynchronous flop none that scan can take. The fractional
 # drives crowd the pins, as in the platform's own list; the kit's delay cells among them serve
 # hold repair alone (timing.tcl). The kit's DC clock gates (ICGx2p67DC to ICGx8DC) take
-# 0.700 um2 each, 2.2 times ICGx5 (0.321 um2), the largest of the other gates: repair put 80 of
-# them on the inferred gates in trial t26, and without them (t31) the gates took ICGx5 and smaller
-# and the layout 30 um2 less (runs/r24_release13.rst).
+# 0.700 um2 each, 2.2 times ICGx5 (0.321 um2), the largest of the other gates: repair put 80
+# of them on the RTL's and the inferred gates in trial t26, and without them (t31) the gates
+# took ICGx5 and smaller, and the layout had 30 um2 less (runs/r24_release13.rst).
 set_dont_use {DFFHQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 
 # Slack beyond the target

@@ -30,12 +30,13 @@ foreach inst [$block getInsts] {
 # Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
 # missed by 0.1 ps with a margin of 2 ps.
 #
-# Macro inputs first. Sign-off reads the long clock and data paths into the macros, whose hold
-# time is 50 ps, some 2% faster at FF than this stage does: in r24 a histogram macro's data input
-# met hold by 4.2 ps here and missed by 0.4 ps in sign-off, the only end that missed. Each macro
-# input under 8 ps at FF takes a delay cell in front of its pin. A cell in front of one pin takes
-# that pin's load off a net that feeds other macros too, whose inputs then come earlier, so the
-# ends are timed again, for up to four rounds. Hold repair to the margin follows for all ends.
+# Macro inputs first. Sign-off's delays at FF differ from this stage's by a few percent, stage by
+# stage, and on the long clock and data paths into the macros, whose hold time is 50 ps, that
+# adds up: in r24 a histogram macro's data input met hold by 4.2 ps here and missed by 0.4 ps in
+# sign-off, the only end that missed. Each macro input under 8 ps at FF takes a delay cell in
+# front of its pin. A cell in front of one pin takes that pin's load off a net that feeds other
+# macros too, whose inputs then come earlier, so the ends are timed again, for up to four rounds.
+# Hold repair to the margin follows for all ends.
 global_route -start_incremental
 repair_setup
 unset_dont_use $::hold_cells
