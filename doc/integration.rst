@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze, and the pins since release 1.0. Every figure marked
-with a run, such as r21, comes from the current layout and will move when it
+with a run, such as r25, comes from the current layout and will move when it
 is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
@@ -25,7 +25,7 @@ parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
-Release 1.3 (the current layout, r21) has the function of release 1.2
+Release 1.3 (the current layout, r25) has the function of release 1.2
 (each ``eq_data`` sample saturates to -127..127) and a new layout. Its
 outline, pins, pin order and M7 supply straps are those of 1.2, which the
 footprint check compares with 1.2's final layout, so the top's floorplan,
@@ -308,10 +308,11 @@ its vias onto the straps is not in it and adds to it.
 Not checked
 -----------
 
-- Part of sign-off's comparison of the RTL with the final netlist. It proves
-  every output and all but 129 of 39,169 compare points. The other 129, bits
-  of the slots' step products, rest on 20,000 random cycles of simulation
-  that showed no difference (r13; r21 passed the same check).
+- Part of sign-off's comparison of the RTL with the final netlist. In r25 it
+  proves every output, every macro input, every register's clock and reset,
+  and the next state of 12,492 of 12,613 registers. The other 121 rest on 64
+  random runs of 20,000 cycles that showed no difference (r21 the same; r13
+  left 129 of 39,169 compare points, bits of the slots' step products).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -334,7 +335,7 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r13, r20 and r21, whose floorplans keep r08's
+Pins (r08, and the same in r13, r20, r21 and r25, whose floorplans keep r08's
 places), at their centres in um from the lower left corner:
 
 ========= ===================================================================
@@ -352,27 +353,28 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r21, ps). Insertion is the latest arrival at any register with the
+Clocks (r25, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 278.1 / 168.1     242.9 / 144.1 29.5 / 27.3
-``rxl_clk0``   448    140.8 / 85.4      128.3 / 76.8  2.9 / 5.1
-``rxl_clk1``   448    145.3 / 87.3      131.9 / 78.9  4.5 / 3.3
-``rxl_clk2``   448    151.5 / 92.5      137.3 / 82.2  5.4 / 8.5
-``rxl_clk3``   448    141.4 / 84.9      129.2 / 76.5  3.5 / 3.1
-``apb_clk``    94     \-                101.1 / 57.3  4.3 / 2.6
+``core_clk``   10,724 293.4 / 174.5     257.2 / 152.6 27.7 / 19.4
+``rxl_clk0``   448    133.8 / 79.6      120.9 / 71.7  4.3 / 4.3
+``rxl_clk1``   448    140.6 / 85.3      127.9 / 75.9  4.0 / 6.8
+``rxl_clk2``   448    140.1 / 83.7      125.6 / 74.5  6.0 / 5.6
+``rxl_clk3``   448    126.3 / 76.1      114.7 / 68.7  3.0 / 3.5
+``apb_clk``    94     \-                96.1 / 54.8   4.1 / 3.3
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 13.6 ps (SS) and 8.3 ps (FF) from their clock's
-mean arrival by our figures, and 13.3 ps (SS) by sign-off's, the farthest on
-``core_clk``. A lane's data-minus-clock delay spreads over at most 12.7 ps
-(SS) and 6.7 ps (FF) (r21).
+Port registers lie at most 12.5 ps (SS) and 5.7 ps (FF) from their clock's
+mean arrival by our figures, and 12.0 ps (SS) by sign-off's, the farthest on
+``core_clk``. A lane's data-minus-clock delay spreads over at most 33.7 ps
+(SS) and 18.1 ps (FF), on lane 2; the other lanes stay within 15.9 ps (SS)
+(r25; r21 had at most 12.7 ps, on lane 1).
 
-Scan chains (r21):
+Scan chains (r25):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -383,24 +385,24 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     714              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r21):
+Sign-off (r25):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +14.4 ps
-hold slack, worst (FF)                       +2.5 ps
-port register from mean clock arrival (SS)   13.3 ps, on ``core_clk``
-power, workload run (TT)                     115.0 mW
+setup slack, worst (SS, ``func``)            +15.9 ps
+hold slack, worst (FF)                       +2.7 ps
+port register from mean clock arrival (SS)   12.0 ps, on ``core_clk``
+power, workload run (TT)                     114.9 mW
 power of the macros, model and 6 mW each     64.2 mW for the eight (the three
                                              profile macros 18.5 mW)
-static IR drop, ``VSS`` / ``VDD``            2.63% (18.4 mV) / 2.50% (17.5 mV)
-worst IR drop                                both nets at (217.9, 163.1), at the
+static IR drop, ``VSS`` / ``VDD``            2.07% (14.5 mV) / 2.05% (14.3 mV)
+worst IR drop                                both nets near (208.2, 163.0), at the
                                              north edge above the macro row
-DRC windows checked                          92 of 459 (``runs/r22_drc_coverage.rst``
+DRC windows checked                          92 of 459 (``runs/r27_drc_coverage.rst``
                                              for more draws)
-DRC markers not judged                       40,103 in 12 rules
+DRC markers not judged                       41,565 in 12 rules
 supply current at 0.7 V                      164 mA a net, about 10.3 mA a strap
-cells placed                                 88,803 and the eight macros
-utilization                                  59.3%
+cells placed                                 87,664 and the eight macros
+utilization                                  58.8%
 ============================================ =====================================

@@ -36,12 +36,16 @@ r20 ECO 1.2, clean       +25.1    0        +5.7          0 tracks  0; pass 90,53
 r21 whole sign-off, 1.3  +14.4    0        +2.5          0 tracks  0; open 88,811 placed; die 43,802 um2 ``r21_release13.rst``
 r22 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  88,811 placed                 ``r22_drc_coverage.rst``
 r23 release sign-off     +14.4    0        +2.5          0 tracks  0; fail 88,811 placed; die 43,802 um2 ``r21_release13.rst``
+r24 whole sign-off, 1.3  +15.9    0        -0.4          0 tracks  0; fail 87,504 placed; die 43,802 um2 ``r24_release13.rst``
+r25 whole sign-off, 1.3  +15.9    0        +2.7          0 tracks  0; open 87,672 placed; die 43,802 um2 ``r24_release13.rst``
+r26 release sign-off     +15.9    0        +2.7          0 tracks  0; fail 87,672 placed; die 43,802 um2 ``r24_release13.rst``
+r27 DRC draws, 1.3       \-       \-       \-            \-        0 (8)   87,672 placed                 ``r27_drc_coverage.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
-``signoff.csv`` holds the figures of r21 (``belukha_ec``, release 1.3; r13's
-until then) and of r15 (``belukha_ec-eco12``), written by ``signoff run
---record``; r14's release
-run, r17, r18, r19, r20 and r23 compared their figures with them. ``r13_hold_buffers.rst``
+``signoff.csv`` holds the figures of r25 (``belukha_ec``, release 1.3; r21's
+until then, r13's before) and of r15 (``belukha_ec-eco12``), written by
+``signoff run --record``; r14's release run, r17, r18, r19, r20, r23 and r26
+compared their figures with them. ``r13_hold_buffers.rst``
 classes the hold buffers of the r13 layout by the ends that they pad. r16's
 DRC entry gives the violations over its draws, and their number.
 
