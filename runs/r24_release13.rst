@@ -225,8 +225,24 @@ Power by group in r25 (mW; ``make power-breakdown`` on r25's table)::
 
     registers behind a clock gate: 9430 of 12610 (74.8%), through 602 gates
 
-By unit, the four slots draw 7.16 to 7.76 mW each and the locator 7.84 mW
-(r21: 7.13 to 7.86 and 7.42 mW); the macros are unchanged. The 1,139 fewer
+By unit (mW; a cell belongs to the first register, in name order, whose input
+cone holds it; clock cells to the unit of most of their registers)::
+
+    unit                  clock registers   logic  macros   total
+    u_profile_store        0.07      0.03    0.03   18.51   18.63
+    g_hist[0..4].u_hist    0.21      0.59    1.13   45.71   47.66   (five units)
+    u_locator              1.22      3.14    3.48    0.00    7.84
+    g_slot[0..3].u_slot    3.48      8.55   17.39    0.00   29.42   (four units)
+    u_output_row           0.10      0.97    2.82    0.00    3.88
+    u_sample_pipe          0.36      1.21    0.22    0.00    1.80
+    g_lane[0..3].u_lane    0.89      1.93    0.72    0.00    3.54   (four units)
+    u_regfile              0.28      0.46    0.01    0.00    0.75
+    u_hist_writer          0.15      0.48    0.07    0.00    0.70
+    u_peak_search          0.19      0.05    0.01    0.00    0.25
+    rest                   0.02      0.01    0.41    0.00    0.44
+
+The four slots draw 7.16 to 7.76 mW each and the locator 7.84 mW (r21: 7.13
+to 7.86 and 7.42 mW); the macros are unchanged. The 1,139 fewer
 cells saved 0.13 mW in all: the rebuilt logic (1.01 mW in r21) is gone,
 while the synthesized logic rose by 0.25 mW, the registers by 0.61 mW and
 the setup repair buffers by 0.24 mW, and the clock tree and gates fell by
