@@ -39,7 +39,7 @@ r23 release sign-off     +14.4    0        +2.5          0 tracks  0; fail 88,81
 r24 whole sign-off, 1.3  +15.9    0        -0.4          0 tracks  0; fail 87,504 placed; die 43,802 um2 ``r24_release13.rst``
 r25 whole sign-off, 1.3  +15.9    0        +2.7          0 tracks  0; open 87,672 placed; die 43,802 um2 ``r24_release13.rst``
 r26 release sign-off     +15.9    0        +2.7          0 tracks  0; fail 87,672 placed; die 43,802 um2 ``r24_release13.rst``
-r27 DRC draws, 1.3       \-       \-       \-            \-        0 (8)   87,672 placed                 ``r27_drc_coverage.rst``
+r27 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  87,672 placed                 ``r27_drc_coverage.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r25 (``belukha_ec``, release 1.3; r21's

@@ -24,18 +24,59 @@ standard cells from those over the macros or the empty east edge.
 Result
 ------
 
-Windows of the r25 layout drawn so far, in 8 runs (r25's own draw and seeds
-2 to 8; the other draws, up to seed 24, are running at this writing)::
+Windows of the r25 layout were drawn in 24 runs: r25's own draw and seeds 2
+to 24 (``scripts/drc_windows.py`` over the runs' folders, with the DEF)::
 
-   union: 292 of 459 windows (63.6%) over 8 runs
-   goal 90% needs 414 windows, 122 more
-   windows with standard cells: 352, drawn 281 (79.8%)
-   windows without a standard cell (over the macros or empty): 107, drawn 11
-   never drawn: 167
+   union: 343 of 459 windows (74.7%) over 24 runs
+   goal 90% needs 414 windows, 71 more
+   windows with standard cells: 352, drawn 321 (91.2%)
+   windows without a standard cell (over the macros or empty): 107, drawn 22
+   never drawn: 116
 
 Windows drawn after each run, in the order above::
 
-   92, 153, 199, 234, 250, 268, 285, 292
+   92, 153, 199, 234, 250, 268, 285, 292, 302, 311, 316, 319,
+   329, 329, 330, 334, 334, 334, 336, 338, 338, 340, 341, 343
 
-Every draw so far passed: no violation beyond the rules that stock blocks
-break too, which sign-off does not judge.
+The map, top row first (``#`` drawn, ``.`` never drawn); rows 9 to 16 hold
+the macro row, column 26 the east edge with the equalizer's pins::
+
+   16 ##..#.#.#.###..#.....###.##
+   15 ##.####...###..###....#..##
+   14 ##.####.####...####..###.##
+   13 ##..###...##....##.#..##.##
+   12 ##..##....#.#...##....##.##
+   11 ###.##...##....##.....#.###
+   10 ##..##....#.....##..###..##
+    9 ######.####.....##.#.##..##
+    8 ##..##..####.#.####..######
+    7 ##########################.
+    6 ########################.#.
+    5 ###########################
+    4 ##########################.
+    3 ##########################.
+    2 ##########################.
+    1 ##########################.
+    0 ##########################.
+
+Every draw passed: no violation beyond the rules that stock blocks break too,
+which sign-off does not judge (41,565 to 46,351 markers in 12 rules a draw;
+24 draws with 0 violations). The layout has standard cells in 352 windows,
+against 345 in r21's: the delay cells at the macro inputs stand in the
+columns beside the macros.
+
+Two schedulers of draws ran at once by mistake near the end, and seeds 12
+and 13 were drawn a second time; each second draw emptied the first one's
+folder, so the count uses the second draws, which passed as the first did.
+
+Open
+----
+
+The goal of 90% of the die is missed again: 343 windows (74.7%) against 414,
+as on the 1.2 layout (346, r16) and r21's (345, r22). The south band, where
+the logic is, is nearly all drawn (321 of the 352 windows with standard
+cells, 91.2%); the windows over the macros are seldom drawn, so further
+seeds would not reach the goal in reasonable time. The detailed router found
+no violation anywhere on the die, but that is its own check and not the
+kit's deck. The windows never drawn are in ``build`` only (the script's
+``--json``), not committed.
