@@ -20,10 +20,16 @@ foreach lef $::env(LEF_FILES) {
 set_dont_use {DFFHQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Design
+# Registers
+# The kit's scan flops give QN alone. A register that stores its RTL value hands its readers the
+# complement, and an inverter follows wherever they need the value itself: 6,234 inverters stood
+# behind flops in r25, and 3,219 more behind the full adders, whose outputs are inverted. Free to
+# store either polarity, synthesis picks for each register the one that its readers and its data
+# pin need least logic for, and drops registers that are constant from reset on or unread, and
+# joins equal ones (a synthesis alone: 3,413 cells and 330 um2 less). Sign-off's RTL check pairs
+# registers by name, so each register that stores the complement is named for it below.
 read_rtl -top belukha_ec {*}$rtl_files
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+set_register_policy free
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
@@ -45,8 +51,54 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 synthesize -effort max -stages $out_dir/stages
 report_results
 report_estimate > $out_dir/estimate.txt
-write_netlist $out_dir/belukha_ec.v
+write_netlist $out_dir/written.v
 write_register_record $out_dir/registers.tsv
+
+# Registers that store the complement
+# Each register whose cell stores the complement of its RTL variable takes "$not" in its name,
+# in front of the cell's tag, as in u.q[3]$not$_DFF_P_. Its QN net keeps the variable's name, and
+# by that name sign-off's RTL check pairs the register with the RTL's and takes its polarity.
+# Under the variable's own name the check would pair it as storing the variable, and fail it.
+set complemented [dict create]
+set record [open $out_dir/registers.tsv]
+while {[gets $record line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    # The record gives the polarity of the output pin against the RTL variable: QN that gives the
+    # variable itself, or Q that gives its complement, stands on a cell that stores the complement.
+    lassign [split $line \t] source fate instance pin polarity
+    set complement [expr {($pin eq "QN" && $polarity eq "same") ||
+        ($pin eq "Q" && $polarity eq "inverted")}]
+    if {$fate eq "kept" && $complement} {
+        set index [string first {$_} $instance]
+        if {$index < 0} {
+            dict set complemented $instance "$instance\$not"
+        } else {
+            set head [string range $instance 0 [expr {$index - 1}]]
+            dict set complemented $instance "$head\$not[string range $instance $index end]"
+        }
+    }
+}
+close $record
+set written [open $out_dir/written.v]
+set netlist [open $out_dir/belukha_ec.v w]
+set renamed 0
+while {[gets $written line] >= 0} {
+    if {[regexp {^(\s*\S+\s+)\\(\S+)( .*)$} $line -> head name tail] &&
+        [dict exists $complemented $name]} {
+        set line "$head\\[dict get $complemented $name]$tail"
+        incr renamed
+    }
+    puts $netlist $line
+}
+close $written
+close $netlist
+file delete $out_dir/written.v
+if {$renamed != [dict size $complemented]} {
+    error "synthesis: $renamed of [dict size $complemented] registers that store the complement renamed"
+}
+puts "synthesis: $renamed registers store the complement and carry \$not in their names"
 
 # Cells by unit
 # A register belongs to the unit in front of its name, such as g_slot[2].u_slot, and a gate to the
