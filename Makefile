@@ -283,12 +283,14 @@ ci-flow: check-floorplan check-floorplan-bad
 
 # Equivalence of a netlist with the RTL, in function: scan_en is held at 0 and scan_out comes off
 # both designs. $(call prove_equal,OUT_DIR,NETLIST,RTL_FILES,SYNTHESIS_STAGES). The checker
-# refuses paths through links, so it runs in the real folder.
+# refuses paths through links, so it runs in the real folder. It pairs registers by the names of
+# the synthesis stages, which lack the "$not" that synthesis then gives the registers that store
+# the complement: the names lose it again here, and the circuit stays as it is.
 define prove_equal
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(call reference,$(1)/in/ref.v,$(3)) > $(1)/reference.log 2>&1
 	sed -e '1,/;/{/^ *scan_out,$$/d}' -e 's/^ *output \[19:0\] scan_out;/ wire [19:0] scan_out;/' \
-		$(2) > $(1)/in/net.v
+		-e 's/\$$not\(\$$_\| \)/\1/' $(2) > $(1)/in/net.v
 	! grep -q 'output .*scan_out' $(1)/in/net.v
 	cp -r $(4) $(1)/in/stages
 	sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))|" $(equivalence_job) \

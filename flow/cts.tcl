@@ -52,9 +52,9 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$::env(TREE_OPTIONS)
 
 # Macros on the register tree
-# Each macro takes a leaf buffer of its own, fed by the net that feeds the nearest leaf of
-# core_clk, so it is clocked as the registers beside it are. The leaves are found by walking the
-# buffers down from the port, so that no gated branch is taken.
+# Each macro takes a leaf buffer of its own near the nearest leaf of core_clk (one level of the
+# tree earlier than that leaf's registers, below). The leaves are found by walking the buffers
+# down from the port, so that no gated branch is taken.
 set leaves {}
 set nets [list [[$block findBTerm core_clk] getNet]]
 while {[llength $nets]} {
@@ -104,15 +104,36 @@ foreach macro $macros {
         set x [expr {[$box xMax] + 3 * $dbu}]
     }
     set y [expr {$pin_y - $dbu}]
+    # Each macro, or its gate, is clocked one level of the tree earlier than the registers beside
+    # it: it takes the clock from the net that feeds the leaf's driver. Its inputs met hold only
+    # with 1,025 hold cells on 622 ends in trial t33, where the macros' clocks came 35 ps after
+    # those of the registers that feed them, and those registers store the polarity that the
+    # pins need, with no inverter between; writes into the histogram macros had over 200 ps of
+    # setup slack and reads from all macros over 500. In trial t34, with the histogram macros
+    # alone one level earlier, those took 57 hold cells and the profile macros behind their gates
+    # still 891.
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    # A profile macro's gate, ICGx4, takes twice the delay of a leaf buffer (60 against about
+    # 30 ps at SS), and its macro still took 330 hold cells with the gate one level up (trial
+    # t35), where writes kept 83 ps of setup and the gate's enable 92 ps: the gate goes one
+    # level further up.
     if {[dict exists $macro_gates [get_full_name $macro]]} {
         set gate [dict get $macro_gates [get_full_name $macro]]
+        set parent [$feed getFirstOutput]
+        if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            set feed [[[$parent getInst] findITerm A] getNet]
+        }
         replace_cell [get_cells [$gate getName]] $macro_gate_cell
-        [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+        [$gate findITerm CLK] connect $feed
         $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
         $gate setPlacementStatus PLACED
         continue
     }
-    $pin connect [[$leaf_buffer findITerm A] getNet]
+    $pin connect $feed
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
         -load_pins [get_pins -of_objects $macro -filter "name == clk"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \

@@ -18,13 +18,55 @@ read_spef $stage_dir/routed.spef
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_routed.txt
 
-# Cells as routed
-remove_fillers
-set routed [dict create]
-foreach inst [$block getInsts] {
-    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    dict set routed [$inst getName] $place
+# Cells as routed: name, master, place and orientation of each cell
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        dict set places [$inst getName] $place
+    }
+    return $places
 }
+
+# Nets of new, moved or resized cells since ROUTED lose their wires and are routed again; returns
+# the incremental global route's overflow and leaves the detailed router's markers in drc.rpt.
+proc route_changes {stage_dir routed} {
+    set touched [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets routed again"
+    set overflow [global_route_overflow $stage_dir congestion -end_incremental]
+    detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -verbose 1
+    return $overflow
+}
+
+proc worst_hold {} {
+    set worst inf
+    foreach path [find_timing_paths -scenes ff -path_delay min -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+remove_fillers
+set routed [cell_places]
 
 # Repair
 # Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
@@ -63,35 +105,39 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set_dont_use $::hold_cells
 puts "eco: $macro_cells delay cells at macro inputs"
+# Slew and load are repaired after hold, as on the routing stage (route.tcl).
 repair_hold 4
+repair_design
 detailed_placement
 check_placement
+# The incremental global routes are held to no overflow, as the routing stage's are: the worst of
+# the rounds goes to route.txt.
+set overflow [route_changes $stage_dir $routed]
 
-# Nets of new, moved or resized cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
-        continue
+# Hold again on the new wires
+# The nets routed again, and their neighbours, take other wires than the repair foresaw: in trial
+# t32 hold at FF came out at 2.7 ps on a port path after the route, under the margin. The wires
+# are extracted and the repair and route go again, up to two more rounds, while hold at FF is
+# more than 0.5 ps under the margin.
+for {set round 2} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/round.spef
+    read_spef $stage_dir/round.spef
+    set hold [worst_hold]
+    puts "eco: hold at FF [format %.1f $hold] ps on the wires of round [expr {$round - 1}]"
+    if {$hold >= 3.5} {
+        break
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
+    set routed [cell_places]
+    global_route -start_incremental
+    repair_hold 4
+    repair_design
+    detailed_placement
+    check_placement
+    set overflow [expr {max($overflow, [route_changes $stage_dir $routed])}]
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $touched] nets routed again"
-# The incremental global route is held to no overflow, as the routing stage's are.
-global_route_counted $stage_dir congestion -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -verbose 1
+file delete -force $stage_dir/round.spef
+route_report $stage_dir congestion_overflow $overflow
 route_report $stage_dir drc_violations $stage_dir/drc.rpt
 
 # Fillers

@@ -27,12 +27,15 @@ file rename -force $stage_dir/timing.txt $stage_dir/timing_global.txt
 
 # Repair on global routes
 # Setup, then hold to 0, then setup again, since hold repair sizes cells and took up to 38 ps of
-# setup back in trials. The repaired design is routed globally anew, for the check and the guides
-# of detailed routing.
+# setup back in trials. Slew and load are repaired again after hold: in trial t33 a delay cell
+# that hold repair put before the write data pins of two profile macros drove them at 324 ps
+# against the limit of 320 ps at SS, and sign-off failed it. The repaired design is routed
+# globally anew, for the check and the guides of detailed routing.
 global_route -start_incremental
 repair_design
 repair_setup
 repair_hold 0
+repair_design
 repair_setup
 detailed_placement
 check_placement

@@ -145,8 +145,8 @@ proc chain_order {insts} {
     set rest {}
     foreach inst $insts {
         set name [$inst getName]
-        if {[regexp {_(sync|rst)\.stage2\$} $name]} {
-            dict set seconds $name $inst
+        if {[regexp {^(.*_(?:sync|rst))\.stage2\$} $name -> synchronizer]} {
+            dict set seconds $synchronizer $inst
         } else {
             lappend rest $inst
         }
@@ -166,13 +166,28 @@ proc chain_order {insts} {
     foreach place $order {
         set inst [lindex $place 0]
         lappend chain $inst
-        set second [string map {.stage1$ .stage2$} [$inst getName]]
-        if {[regexp {_(sync|rst)\.stage1\$} [$inst getName]] && [dict exists $seconds $second]} {
-            lappend chain [dict get $seconds $second]
-            dict unset seconds $second
+        if {[regexp {^(.*_(?:sync|rst))\.stage1\$} [$inst getName] -> synchronizer] &&
+            [dict exists $seconds $synchronizer]} {
+            lappend chain [dict get $seconds $synchronizer]
+            dict unset seconds $synchronizer
         }
     }
-    return [concat $chain [dict values $seconds]]
+    set chain [concat $chain [dict values $seconds]]
+
+    # The chain ends on a register that stores its RTL value and is no synchronizer stage. The
+    # last flop's QN net takes the port's name, and sign-off's RTL check knows a register that
+    # stores the complement (named $not by synthesis) by the name of its QN net alone. The
+    # nearest such flop from the end moves there.
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+        set name [[lindex $chain $last] getName]
+        if {![string match {*$not*} $name] && ![regexp {_(sync|rst)\.stage[12]\$} $name]} {
+            break
+        }
+    }
+    if {$last < 0} {
+        error "scan: a chain of [llength $chain] flops has no flop that may end it"
+    }
+    return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 }
 
 # Leaf buffers serve the scan enables in 12 um squares, and a second level gathers the leaves in

@@ -76,7 +76,11 @@ proc cell_slack {cell} {
 
 set swapped [dict create]
 
-# Cells of this stage on paths at SS under the limit go back to SLVT, the worst paths first.
+# Cells of this stage on paths at SS under the limit go back to SLVT, the worst paths first, and
+# so do those that drive the other inputs of the paths' cells. The timer gives a cell's output the
+# worst slew over all its input arcs, so a slower side input can slow the path: in trial t32 the
+# worst path lost 0.24 ps through the output slew of an XOR whose other input a swapped cell
+# drove, with no swapped cell on the path.
 proc setup_back {limit} {
     global swapped
     set back 0
@@ -93,11 +97,23 @@ proc setup_back {limit} {
                 if {[$pin is_top_level_port]} {
                     continue
                 }
-                set name [get_full_name [$pin instance]]
-                if {[dict exists $swapped $name]} {
-                    replace_cell [get_cells $name] [dict get $swapped $name]
-                    dict unset swapped $name
-                    incr changed
+                set inst [$pin instance]
+                set names [list [get_full_name $inst]]
+                foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+                    set net [get_nets -of_objects $input]
+                    if {$net eq ""} {
+                        continue
+                    }
+                    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                        lappend names [get_full_name [$driver instance]]
+                    }
+                }
+                foreach name $names {
+                    if {[dict exists $swapped $name]} {
+                        replace_cell [get_cells $name] [dict get $swapped $name]
+                        dict unset swapped $name
+                        incr changed
+                    }
                 }
             }
         }
@@ -213,3 +229,12 @@ check_placement
 write_db $stage_dir/belukha_ec.odb
 write_def $stage_dir/belukha_ec.def
 stage_report $stage_dir
+
+# The final database leaves no pin over its slew or load limit, which sign-off checks on its own
+# extraction.
+set file [open $stage_dir/electrical.txt]
+set electrical [read $file]
+close $file
+if {[regexp {VIOLATED} $electrical]} {
+    error "vt: pins over their slew or load limits, see $stage_dir/electrical.txt"
+}

@@ -34,7 +34,8 @@ FROZEN_FAULT_DIR ?= $(BUILD)/equivalence_frozen_bad
 # The equivalence checker compares a netlist with a reference, not two references, so the RTL
 # under test is synthesized first, and the frozen RTL is taken out of git beside it:
 # $(call frozen_netlist,OUT_DIR,RTL_FILES). The scan outputs come off the netlist, as off the
-# references.
+# references, and the registers that store the complement lose their "$not" again, so that the
+# checker pairs them by the names of the synthesis stages (as in prove_equal).
 define frozen_netlist
 	mkdir -p $(1)/synth $(1)/frozen_rtl
 	for file in $(FROZEN_RTL); do git show $(FROZEN_COMMIT):$$file > $(1)/frozen_$$file || exit 1; done
@@ -43,7 +44,7 @@ define frozen_netlist
 	$(call synthesize,$(1)/synth,$(2)) > $(1)/synth/log.txt 2>&1 \
 		|| { tail -n 20 $(1)/synth/log.txt; exit 1; }
 	sed -e '1,/);/s/, scan_out);/);/' -e 's/^ *output \[19:0\] scan_out;/  wire [19:0] scan_out;/' \
-		$(1)/synth/$(DESIGN).v > $(1)/synth/net.v
+		-e 's/\$$not\(\$$_\| \)/\1/' $(1)/synth/$(DESIGN).v > $(1)/synth/net.v
 	! grep -q 'scan_out)\|output .*scan_out' $(1)/synth/net.v
 endef
 
