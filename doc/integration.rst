@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze, and the pins since release 1.0. Every figure marked
-with a run, such as r25, comes from the current layout and will move when it
+with a run, such as r28, comes from the current layout and will move when it
 is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
@@ -25,7 +25,7 @@ parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
-Release 1.3 (the current layout, r25) has the function of release 1.2
+Release 1.3 (the current layout, r28) has the function of release 1.2
 (each ``eq_data`` sample saturates to -127..127) and a new layout. Its
 outline, pins, pin order and M7 supply straps are those of 1.2, which the
 footprint check compares with 1.2's final layout, so the top's floorplan,
@@ -279,6 +279,13 @@ reset synchronizer stages sit on the chains, so a pattern sets each
 domain's reset like any other register, and there is no reset bypass. The
 macros are on no chain.
 
+From release 1.3 (r28) some registers store the complement of their RTL
+variable, where that saves logic: 3,447 of the 12,394, each named with
+``$not`` before its cell tag (``g_slot[2].u_slot.adapting$not$_SDFF_PP0_``).
+Their ``QN`` nets carry the variables' names and values. A pattern that
+loads or reads such a register through the chain handles its complement;
+``build/1_synth/registers.tsv`` lists every register with its polarity.
+
 SRAM macros and power
 ---------------------
 
@@ -308,11 +315,12 @@ its vias onto the straps is not in it and adds to it.
 Not checked
 -----------
 
-- Part of sign-off's comparison of the RTL with the final netlist. In r25 it
+- Part of sign-off's comparison of the RTL with the final netlist. In r28 it
   proves every output, every macro input, every register's clock and reset,
-  and the next state of 12,492 of 12,613 registers. The other 121 rest on 64
-  random runs of 20,000 cycles that showed no difference (r21 the same; r13
-  left 129 of 39,169 compare points, bits of the slots' step products).
+  and the next state of 12,458 of 12,588 registers. The other 130 rest on 64
+  random runs of 20,000 cycles that showed no difference (r25: 121 of
+  12,613; r13 left 129 of 39,169 compare points, bits of the slots' step
+  products).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -335,7 +343,7 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r13, r20, r21 and r25, whose floorplans keep r08's
+Pins (r08, and the same in r13, r20, r21, r25 and r28, whose floorplans keep r08's
 places), at their centres in um from the lower left corner:
 
 ========= ===================================================================
@@ -353,56 +361,59 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r25, ps). Insertion is the latest arrival at any register with the
+Clocks (r28, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,724 293.4 / 174.5     257.2 / 152.6 27.7 / 19.4
-``rxl_clk0``   448    133.8 / 79.6      120.9 / 71.7  4.3 / 4.3
-``rxl_clk1``   448    140.6 / 85.3      127.9 / 75.9  4.0 / 6.8
-``rxl_clk2``   448    140.1 / 83.7      125.6 / 74.5  6.0 / 5.6
-``rxl_clk3``   448    126.3 / 76.1      114.7 / 68.7  3.0 / 3.5
-``apb_clk``    94     \-                96.1 / 54.8   4.1 / 3.3
+``core_clk``   10,508 309.0 / 191.9     258.0 / 154.7 44.9 / 35.3
+``rxl_clk0``   448    149.9 / 90.7      135.8 / 80.6  4.8 / 7.3
+``rxl_clk1``   448    145.3 / 85.7      132.2 / 78.0  5.4 / 6.3
+``rxl_clk2``   448    152.8 / 92.8      139.4 / 83.2  4.1 / 5.0
+``rxl_clk3``   448    121.4 / 72.9      110.1 / 65.7  2.7 / 2.7
+``apb_clk``    94     \-                89.3 / 51.6   5.9 / 5.4
 ============== ====== ================= ============= ==============
 
-Port registers lie at most 12.5 ps (SS) and 5.7 ps (FF) from their clock's
-mean arrival by our figures, and 12.0 ps (SS) by sign-off's, the farthest on
-``core_clk``. A lane's data-minus-clock delay spreads over at most 33.7 ps
-(SS) and 18.1 ps (FF), on lane 2; the other lanes stay within 15.9 ps (SS)
-(r25; r21 had at most 12.7 ps, on lane 1).
+The macros take the clock one level of the tree earlier than the registers
+beside them, and the profile macros' gates two, which sets ``core_clk``'s
+earliest sinks and most of its skew. Port registers lie at most 9.0 ps (SS)
+and 7.8 ps (FF) from their clock's mean arrival by our figures, and 9.3 ps
+(SS) by sign-off's, the farthest on ``core_clk``. A lane's data-minus-clock
+delay spreads over at most 38.5 ps (SS) and 22.2 ps (FF), on lane 2; the
+other lanes stay within 19.2 ps (SS) (r28; r25 had 33.7 ps on lane 2, r21
+at most 12.7 ps, on lane 1).
 
-Scan chains (r25):
+Scan chains (r28):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
 ============== ================ ================ ===========================
 0 to 3         ``rxl_clkN``     448              as shifted in
 4              ``apb_clk``      94               as shifted in
-5 to 18        ``core_clk``     715              inverted
-19             ``core_clk``     714              as shifted in
+5 to 18        ``core_clk``     701              inverted
+19             ``core_clk``     694              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r25):
+Sign-off (r28):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +15.9 ps
-hold slack, worst (FF)                       +2.7 ps
-port register from mean clock arrival (SS)   12.0 ps, on ``core_clk``
-power, workload run (TT)                     114.9 mW
+setup slack, worst (SS, ``func``)            +15.7 ps
+hold slack, worst (FF)                       +1.9 ps
+port register from mean clock arrival (SS)   9.3 ps, on ``core_clk``
+power, workload run (TT)                     113.4 mW
 power of the macros, model and 6 mW each     64.2 mW for the eight (the three
                                              profile macros 18.5 mW)
-static IR drop, ``VSS`` / ``VDD``            2.07% (14.5 mV) / 2.05% (14.3 mV)
-worst IR drop                                both nets near (208.2, 163.0), at the
-                                             north edge above the macro row
-DRC windows checked                          92 of 459 (``runs/r27_drc_coverage.rst``
+static IR drop, ``VSS`` / ``VDD``            1.78% (12.4 mV) / 1.73% (12.1 mV)
+worst IR drop                                ``VSS`` near (180.8, 75.1), ``VDD`` near
+                                             (185.5, 77.0), in the south band
+DRC windows checked                          92 of 459 (``runs/r28_release13.rst``
                                              for more draws)
-DRC markers not judged                       41,565 in 12 rules
-supply current at 0.7 V                      164 mA a net, about 10.3 mA a strap
-cells placed                                 87,664 and the eight macros
-utilization                                  58.8%
+DRC markers not judged                       44,184 in 11 rules
+supply current at 0.7 V                      162 mA a net, about 10.1 mA a strap
+cells placed                                 83,859 and the eight macros
+utilization                                  57.9%
 ============================================ =====================================
