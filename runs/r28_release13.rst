@@ -5,7 +5,7 @@ After r25 (``r24_release13.rst``) one goal of release 1.3 was open: cells in
 the final layout, 87,664 and the eight macros against 86,000. This record
 gives the cause that r25's netlist shows, the trials that followed, the
 changes kept, and the figures of the whole sign-off r28, the release run r29
-and the DRC draws r30.
+(both SIGNOFF PASS) and the DRC draws r30.
 
 Runs named here:
 
@@ -254,6 +254,18 @@ Sign-off's worst setup path lies 5.7 ps above the threshold stage's margin
 as the flow reads it. Hold keeps 1.9 ps at FF, at a scan link (slot 3's
 estimate register ``est[46]``, which stores the complement, to the SI of
 slot 0's first product register), against 4 ps in the flow's ECO.
+
+Release run r29
+---------------
+
+r29 was ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a fresh clone of
+commit 6aa3aad, which records r28's figures. It built the same layout (its
+final DEF equals r28's byte for byte) and gave **SIGNOFF PASS** under the
+release bars: 28 checks passed, ``record`` among them (22 figures equal to
+r28's), and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
+``faults`` had nothing to judge. All twelve of our own checks passed,
+``lanes`` with its mended case among them. The run took 58 minutes from the
+clone.
 
 Proofs
 ------
