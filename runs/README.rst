@@ -42,6 +42,7 @@ r26 release sign-off     +15.9    0        +2.7          0 tracks  0; fail 87,67
 r27 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  87,672 placed                 ``r27_drc_coverage.rst``
 r28 whole sign-off, 1.3  +15.7    0        +1.9          0 tracks  0; pass 83,867 placed; die 43,802 um2 ``r28_release13.rst``
 r29 release sign-off     +15.7    0        +1.9          0 tracks  0; pass 83,867 placed; die 43,802 um2 ``r28_release13.rst``
+r30 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  83,867 placed                 ``r28_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r28 (``belukha_ec``, release 1.3; r25's

@@ -283,6 +283,59 @@ rest on 64 random runs of 20,000 cycles with no difference (r25: 121 of
 DRC draws of the r28 layout
 ---------------------------
 
-Sign-off's drc check draws 92 of the die's 459 windows a run, by the run's
-seed; r28's own draw was clean. Further draws on r28's layout (r30) are
-counted here once they have run.
+Sign-off's drc check runs the kit's deck on 92 of the die's 459 windows a
+run, drawn by the run's seed. As for the earlier layouts (r16, r22, r27),
+r28's layout was drawn again with further seeds, side by side, and the
+windows drawn over all runs were counted (r30).
+
+Each draw was ``signoff run signoff/belukha_ec.toml --only drc --seed N
+--out DIR -j 2`` on a copy of t36's final layout, whose DEF equals r28's and
+r29's byte for byte, three or four at a time beside r28 and r29 and up to
+seven after them; a draw took 25 to 35 minutes at two threads.
+``scripts/drc_windows.py`` placed each drawn window on the die's 27 x 17
+grid, checked that every run read the same layout (by the DEF's checksum)
+and counted the union, with the DEF telling the windows with standard cells
+from those over the macros or the empty east edge.
+
+Windows of the r28 layout were drawn in 24 runs, r28's own draw and seeds 2
+to 24, all clean: no violation beyond the rules that stock blocks break too,
+which sign-off does not judge (43,470 to 49,074 markers a draw)::
+
+   union: 340 of 459 windows (74.1%) over 24 runs
+   goal 90% needs 414 windows, 74 more
+   windows with standard cells: 348, drawn 316 (90.8%)
+   windows without a standard cell (over the macros or empty): 111, drawn 24
+   never drawn: 119
+
+Windows drawn after each run, in the order above::
+
+   92, 154, 197, 225, 242, 260, 277, 285, 299, 309, 313, 316,
+   325, 325, 326, 329, 329, 330, 332, 334, 334, 337, 338, 340
+
+The map, top row first (``#`` drawn, ``.`` never drawn); rows 9 to 16 hold
+the macro row, column 26 the east edge with the equalizer's pins::
+
+   16 ##..#.#.#.###..#......##.##
+   15 ##..###...###..###....#..##
+   14 ##.####.####...##.#..###.##
+   13 ##..###...##....##.#..##.##
+   12 ##..##....#.#...##....##.##
+   11 ###.##...##.....#.....#..##
+   10 ##..##....##....#...###..##
+    9 ###########.....##.#.##..##
+    8 ##.###..######..###..######
+    7 ##########################.
+    6 ##########################.
+    5 ###########################
+    4 ##########################.
+    3 ##########################.
+    2 #########################..
+    1 ##########################.
+    0 ##########################.
+
+The goal of 90% of the die is missed, as on every layout before (r16:
+75.4%, r22: 75.2%, r27: 74.7%): the south band, where the logic is, is
+nearly all drawn (316 of the 348 windows with standard cells, 90.8%), while
+the windows over the macros are seldom drawn, so further seeds would not
+reach the goal in reasonable time. The detailed router found no violation
+anywhere on the die, but that is its own check and not the kit's deck.
