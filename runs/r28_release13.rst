@@ -265,7 +265,8 @@ release bars: 28 checks passed, ``record`` among them (22 figures equal to
 r28's), and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
 ``faults`` had nothing to judge. All twelve of our own checks passed,
 ``lanes`` with its mended case among them. The run took 58 minutes from the
-clone.
+clone. The test command of the README (``.ci/run``) passed in a fresh clone
+of commit 7467e87 with an empty HOME: 8 checks passed, in 13 minutes.
 
 Proofs
 ------
