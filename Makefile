@@ -48,8 +48,8 @@ PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/cells.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
 CTS_KEY := $(call key,flow/cts.tcl flow/cells.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options) $(hold_options))
-ROUTE_KEY := $(call key,flow/route.tcl flow/cells.tcl flow/timing.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
-ECO_KEY := $(call key,flow/eco.tcl flow/cells.tcl flow/timing.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
+ROUTE_KEY := $(call key,flow/route.tcl flow/cells.tcl flow/timing.tcl flow/extract.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
+ECO_KEY := $(call key,flow/eco.tcl flow/cells.tcl flow/timing.tcl flow/extract.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
 VT_KEY := $(call key,flow/vt.tcl flow/timing.tcl $(FUNC_SDC),$(ECO_KEY))
 
 SYNTH_DIR := $(BUILD)/1_synth
@@ -80,7 +80,8 @@ VT_DONE := $(VT_DIR)/done.$(VT_KEY)
 # mends what detailed routing left, and the threshold stage then takes SLVT logic with slack to
 # spare back to LVT.
 FINAL_FROM := $(VT_DIR)
-FINAL_KEY := $(call key,flow/final.tcl flow/stream.py scripts/layout_picture.py,$(VT_KEY))
+FINAL_KEY := $(call key,flow/final.tcl flow/timing.tcl flow/extract.tcl flow/stream.py \
+	scripts/layout_picture.py,$(VT_KEY))
 VIEWS_KEY := $(call key,flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(FINAL_KEY))
 FINAL_DONE := $(FINAL_DIR)/done.$(FINAL_KEY)
 VIEWS_DONE := $(VIEWS_DIR)/done.$(VIEWS_KEY)
@@ -184,7 +185,7 @@ $(VT_DONE): | $(ECO_DONE)
 # Final layout: database, DEF, netlist, parasitics at SS and FF, GDS and the picture
 $(FINAL_DONE): | $(VT_DONE)
 	$(call stage_begin,$(FINAL_DIR))
-	INPUT_DB=$(FINAL_FROM)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) \
+	INPUT_DB=$(FINAL_FROM)/$(DESIGN).odb STAGE_DIR=$(FINAL_DIR) FLOW_DIR=flow \
 		$(call layout,flow/final.tcl) > $(FINAL_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(FINAL_DIR)/log.txt; exit 1; }
 	$(stream) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd gds_file=$(FINAL_DIR)/$(DESIGN).gds \

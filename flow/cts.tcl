@@ -161,7 +161,7 @@ file rename -force $stage_dir/timing.txt $stage_dir/timing_tree.txt
 # 10 ps, and only up to -10 ps: on placement estimates this stage padded hundreds of macro inputs
 # and scan links that met hold by some picoseconds on the extracted wires (the release 1.1 record
 # of hold buffers, and the trials of 1.3). Routing repairs hold to 0 on global routes, and the
-# ECO to 4 ps on the extracted wires.
+# ECO to 6 ps on the extracted wires.
 repair_setup
 repair_hold -10
 detailed_placement

@@ -10,11 +10,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 source $::env(FLOW_DIR)/cells.tcl
 set stage_dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $rules
-write_spef $stage_dir/routed.spef
-read_spef $stage_dir/routed.spef
+extract_wires $stage_dir routed
 stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_routed.txt
 
@@ -69,44 +66,15 @@ remove_fillers
 set routed [cell_places]
 
 # Repair
-# Hold to 4 ps: sign-off read a macro input 1.9 ps below this stage's timing at FF, and one end
-# missed by 0.1 ps with a margin of 2 ps.
-#
-# Macro inputs first. Sign-off's delays at FF differ from this stage's by a few percent, stage by
-# stage, and on the long clock and data paths into the macros, whose hold time is 50 ps, that
-# adds up: in r24 a histogram macro's data input met hold by 4.2 ps here and missed by 0.4 ps in
-# sign-off, the only end that missed. Each macro input under 8 ps at FF takes a delay cell in
-# front of its pin. A cell in front of one pin takes that pin's load off a net that feeds other
-# macros too, whose inputs then come earlier, so the ends are timed again, for up to four rounds.
-# Hold repair to the margin follows for all ends.
+# Hold to 6 ps at FF, on wires extracted as sign-off extracts them (extract_wires), so that the
+# margin is sign-off's too. Flat timing at a top has read a block's inner hold 4 to 6 ps worse
+# than the block alone, and the block keeps that for the top: with a margin of 4 ps and the
+# router's own extraction, sign-off read 1.9 ps in r28.
+set hold_margin 6.0
 global_route -start_incremental
 repair_setup
-unset_dont_use $::hold_cells
-set macro_cells 0
-for {set round 1} {$round <= 4} {incr round} {
-    set macro_ends {}
-    foreach path [find_timing_paths -scenes ff -path_delay min -group_path_count 5000 \
-            -endpoint_path_count 1 -slack_max 8] {
-        set pin [get_property $path endpoint]
-        if {[get_property $path slack] < 8 && ![$pin is_top_level_port] &&
-            [get_property [$pin instance] ref_name] eq "fakeram_256x128"} {
-            lappend macro_ends $pin
-        }
-    }
-    if {![llength $macro_ends]} {
-        break
-    }
-    foreach pin $macro_ends {
-        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_macro \
-            -net_name hold_macro
-    }
-    incr macro_cells [llength $macro_ends]
-    puts "eco: round $round, [llength $macro_ends] macro inputs under 8 ps at FF took a delay cell"
-}
-set_dont_use $::hold_cells
-puts "eco: $macro_cells delay cells at macro inputs"
 # Slew and load are repaired after hold, as on the routing stage (route.tcl).
-repair_hold 4
+repair_hold $hold_margin
 repair_design
 detailed_placement
 check_placement
@@ -120,23 +88,21 @@ set overflow [route_changes $stage_dir $routed]
 # are extracted and the repair and route go again, up to two more rounds, while hold at FF is
 # more than 0.5 ps under the margin.
 for {set round 2} {$round <= 3} {incr round} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $stage_dir/round.spef
-    read_spef $stage_dir/round.spef
+    extract_wires $stage_dir round
     set hold [worst_hold]
     puts "eco: hold at FF [format %.1f $hold] ps on the wires of round [expr {$round - 1}]"
-    if {$hold >= 3.5} {
+    if {$hold >= $hold_margin - 0.5} {
         break
     }
     set routed [cell_places]
     global_route -start_incremental
-    repair_hold 4
+    repair_hold $hold_margin
     repair_design
     detailed_placement
     check_placement
     set overflow [expr {max($overflow, [route_changes $stage_dir $routed])}]
 }
-file delete -force $stage_dir/round.spef
+file delete -force $stage_dir/round.spef $stage_dir/extract_round.log
 route_report $stage_dir congestion_overflow $overflow
 route_report $stage_dir drc_violations $stage_dir/drc.rpt
 
@@ -151,7 +117,5 @@ route_report $stage_dir antenna_violations [check_antennas -report_file $stage_d
 write_db $stage_dir/belukha_ec.odb
 write_def $stage_dir/belukha_ec.def
 
-extract_parasitics -ext_model_file $rules
-write_spef $stage_dir/belukha_ec.spef
-read_spef $stage_dir/belukha_ec.spef
+extract_wires $stage_dir belukha_ec
 stage_report $stage_dir

@@ -9,9 +9,9 @@ set physical {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLE
     FILLERxp5_ASAP7_75t_SL}
 write_verilog -remove_cells $physical $stage_dir/belukha_ec.v
 
-# Parasitics
+# Parasitics, extracted from the DEF as sign-off extracts them (extract_spef)
 # The kit has one set of extraction rules, so SS and FF share one extraction. Each corner still
 # gets a file of its own, as the hand-off lists them by corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/belukha_ec_ss.spef
+source $::env(FLOW_DIR)/timing.tcl
+extract_spef $stage_dir/belukha_ec.def $stage_dir/belukha_ec_ss.spef $stage_dir/extract.log
 file copy -force $stage_dir/belukha_ec_ss.spef $stage_dir/belukha_ec_ff.spef

@@ -81,7 +81,5 @@ write_db $stage_dir/belukha_ec.odb
 write_def $stage_dir/belukha_ec.def
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/belukha_ec.spef
-read_spef $stage_dir/belukha_ec.spef
+extract_wires $stage_dir belukha_ec
 stage_report $stage_dir

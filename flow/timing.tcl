@@ -165,3 +165,27 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin {*}$::env(HOLD_OPTIONS)
     set_dont_use $::hold_cells
 }
+
+# Parasitics of the routed database
+# The router's own extraction read the design otherwise than sign-off does: on r28's final
+# layout it gave 8% more capacitance and next to no via resistance once the platform's RC
+# settings were sourced, and read hold at FF up to 8 ps above sign-off's, most at macro inputs
+# and at ends behind long clock branches. The open OpenROAD extracts instead, from the DEF, as
+# sign-off does (flow/extract.tcl); its file equalled sign-off's, and timed here, no end's hold at
+# FF read more than 0.4 ps above sign-off's.
+proc extract_spef {def spef log} {
+    exec env DEF_FILE=$def SPEF_FILE=$spef openroad -threads 1 -no_splash -exit \
+        $::env(FLOW_DIR)/extract.tcl > $log 2>@1
+    if {![file exists $spef]} {
+        error "extract: no parasitics in $spef (see $log)"
+    }
+}
+
+# Extracts the database as it stands into STAGE_DIR/NAME.spef and reads it at both corners.
+proc extract_wires {stage_dir name} {
+    set def $stage_dir/extract_$name.def
+    write_def $def
+    extract_spef $def $stage_dir/$name.spef $stage_dir/extract_$name.log
+    file delete $def
+    read_spef $stage_dir/$name.spef
+}

@@ -29,8 +29,8 @@ stage_report $stage_dir
 file rename -force $stage_dir/timing.txt $stage_dir/timing_routed.txt
 file rename -force $stage_dir/cells.txt $stage_dir/cells_routed.txt
 
-# Setup margin at SS in ps, as the flow reads it on this stage's extraction; sign-off read the
-# worst path 2 to 3 ps lower than the flow in release 1.1.
+# Setup margin at SS in ps, on the ECO's extraction, which is sign-off's (extract_wires). It is
+# kept for the top, whose flat timing reads a block's paths somewhat otherwise than the block's.
 set margin 10.0
 set bounds {60.0 40.0 25.0 18.0}
 
