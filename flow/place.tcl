@@ -100,6 +100,75 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -routability_driven -routability_max_density 0.6 \
     -routability_target_rc_metric 0.8 -density 0.5
 
+# Spare cells
+# For changes in metal alone once the masks are made: a cluster of gates at each point of a
+# 30 um grid over the standard cell area, the inputs of each tied low by a tie cell of its own
+# and the outputs free. Points over a macro, its pin strip or its output registers take none.
+# The clusters are legalized alone, with every other cell held where global placement put it,
+# and then stay fixed, before the rounds below, so that placement and the trial routes see them.
+# The later stages neither size nor remove the cells (dont_touch). There is no spare flop,
+# whose clock pin would need a branch of a tree.
+set spare_masters {TIELOx1 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 XOR2x1}
+set pitch [expr {30 * $dbu}]
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - 10 * $dbu}] [expr {[$box yMin] - 3 * $dbu}] \
+            [expr {[$box xMax] + 10 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]]
+    }
+}
+set db [ord::get_db]
+set spares {}
+set clusters 0
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+        set free 1
+        foreach box $keep_out {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        set low [odb::dbNet_create $block spare_${clusters}_low]
+        foreach master $spare_masters {
+            set name spare_${clusters}_[expr {$master eq "TIELOx1" ? "tie" : $master}]
+            set inst [odb::dbInst_create $block [$db findMaster ${master}_ASAP7_75t_L] $name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || ($master eq "TIELOx1" && [$iterm isOutputSignal])} {
+                    $iterm connect $low
+                }
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            $inst setDoNotTouch 1
+            lappend spares $inst
+        }
+        $low setDoNotTouch 1
+        incr clusters
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $spares $inst] < 0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+global_connect
+puts "place: $clusters clusters of spare cells, [llength $spares] cells"
+
 # Padding from the congestion map
 # Trial global routes find the gcell edges over capacity, judged with a reserve of 30%, five
 # points over the routing stage's, for the clock trees and the repair buffers still to come.

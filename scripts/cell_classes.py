@@ -37,6 +37,7 @@ ADDED = [
     ("setup repair, rebuilt logic", r"remap\d+$"),
     ("hold buffers", r"hold(?:_macro)?\d+$"),
     ("delay cells", r"delay\d+$"),
+    ("spare cells", r"spare_\d+_"),
     ("tie cells", r".*u_macro_\d+$"),
 ]
 
@@ -175,7 +176,7 @@ def main():
             if master.startswith("TIE"):
                 return "tie cells"
             return "synthesized logic"
-        if master.startswith("TIE"):
+        if master.startswith("TIE") and not re.match(r"spare_\d+_", name):
             return "tie cells"
         for label, pattern in ADDED:
             if re.match(pattern, name):
@@ -185,7 +186,8 @@ def main():
     order = ["synthesized logic", "registers (scan flops)", "clock gates (synthesis)",
              "setup repair, rebuilt logic", "scan enable tree", "clock tree", "hold buffers",
              "delay cells", "setup repair buffers", "setup repair, split and other buffers",
-             "slew and load repair", "port buffers", "tie cells", "tap cells", "other added cells",
+             "slew and load repair", "port buffers", "spare cells", "tie cells", "tap cells",
+             "other added cells",
              "macros"]
     counts = collections.Counter()
     areas = collections.Counter()
