@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze, and the pins since release 1.0. Every figure marked
-with a run, such as r28, comes from the current layout and will move when it
+with a run, such as r31, comes from the current layout and will move when it
 is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
@@ -21,11 +21,12 @@ layout          ``belukha_ec.gds``, with the SRAM macros as empty cells
 timing models   ``belukha_ec_ss.lib``, ``belukha_ec_ff.lib``
 netlist         ``belukha_ec.v``
 parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
-                extraction, as the kit has one set of RC rules)
+                extraction, as the kit has one set of RC rules, made as
+                sign-off extracts)
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
-Release 1.3 (the current layout, r28) has the function of release 1.2
+Release 1.3 (the current layout, r31) has the function of release 1.2
 (each ``eq_data`` sample saturates to -127..127) and a new layout. Its
 outline, pins, pin order and M7 supply straps are those of 1.2, which the
 footprint check compares with 1.2's final layout, so the top's floorplan,
@@ -122,6 +123,15 @@ the interface. The Liberty views carry the block's clock latency as clock tree
 path arcs, and the SDC views name the reference register, so the top's
 timing sees both. Insertion delay and the mean arrival of every clock at SS
 and FF are in the figures below.
+
+Inside the block every hold path between registers and macros keeps the
+ECO's margin of 6 ps at FF in sign-off (5.99 ps at worst in r31), and setup
+keeps 10 ps at SS (+10.2 ps): flat timing at a top has read a block's inner hold 4 to 6 ps
+worse than the block alone, so the top should time the block flat, with its
+netlist and SPEF, and find that margin there. Paths from the input ports
+keep less, since their budgets count from a reference register that the
+block's flow and sign-off pick corner by corner: ``scan_in`` in mode shift
+keeps 4.1 ps at FF.
 
 The output pins of the models carry a capacitance, the block's own wire to
 the pin, which a timer adds to the load that the top puts on the pin. Read
@@ -279,12 +289,25 @@ reset synchronizer stages sit on the chains, so a pattern sets each
 domain's reset like any other register, and there is no reset bypass. The
 macros are on no chain.
 
-From release 1.3 (r28) some registers store the complement of their RTL
+From release 1.3 (r28 on) some registers store the complement of their RTL
 variable, where that saves logic: 3,447 of the 12,394, each named with
 ``$not`` before its cell tag (``g_slot[2].u_slot.adapting$not$_SDFF_PP0_``).
 Their ``QN`` nets carry the variables' names and values. A pattern that
 loads or reads such a register through the chain handles its complement;
 ``build/1_synth/registers.tsv`` lists every register with its polarity.
+
+Spare cells
+-----------
+
+For changes in metal alone, 31 clusters of ten LVT cells stand on a 30 um
+grid over the standard cell area (none over a macro, its pin strip or its
+output registers): ``TIELOx1``, ``INVx2``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1`` and
+``XOR2x1``. Cluster K's cells are named ``spare_K_INVx2`` and so on, and its
+tie cell ``spare_K_tie``; every input of the cluster is on the tie cell's
+net ``spare_K_low``, and the outputs are free. The cells are fixed and
+dont_touch in the database, and the final DEF gives their places. A change
+takes the inputs that it needs off ``spare_K_low``. There is no spare flop.
 
 SRAM macros and power
 ---------------------
@@ -315,12 +338,11 @@ its vias onto the straps is not in it and adds to it.
 Not checked
 -----------
 
-- Part of sign-off's comparison of the RTL with the final netlist. In r28 it
+- Part of sign-off's comparison of the RTL with the final netlist. In r31 it
   proves every output, every macro input, every register's clock and reset,
-  and the next state of 12,458 of 12,588 registers. The other 130 rest on 64
-  random runs of 20,000 cycles that showed no difference (r25: 121 of
-  12,613; r13 left 129 of 39,169 compare points, bits of the slots' step
-  products).
+  and every other compare point but 135 of 39,019, bits of the slots' step
+  products, which rest on 64 random runs of 20,000 cycles that showed no
+  difference (r28: 130 of 39,019; r13 left 129 of 39,169).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -343,8 +365,8 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r13, r20, r21, r25 and r28, whose floorplans keep r08's
-places), at their centres in um from the lower left corner:
+Pins (r08, and the same in r13, r20, r21, r25, r28 and r31, whose floorplans keep
+r08's places), at their centres in um from the lower left corner:
 
 ========= ===================================================================
 Edge      Positions
@@ -361,31 +383,30 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r28, ps). Insertion is the latest arrival at any register with the
+Clocks (r31, ps). Insertion is the latest arrival at any register with the
 late derate. The mean is taken over the registers, each at the midpoint of
 its early and late arrival.
 
 ============== ====== ================= ============= ==============
 Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
 ============== ====== ================= ============= ==============
-``core_clk``   10,508 309.0 / 191.9     258.0 / 154.7 44.9 / 35.3
-``rxl_clk0``   448    149.9 / 90.7      135.8 / 80.6  4.8 / 7.3
-``rxl_clk1``   448    145.3 / 85.7      132.2 / 78.0  5.4 / 6.3
-``rxl_clk2``   448    152.8 / 92.8      139.4 / 83.2  4.1 / 5.0
-``rxl_clk3``   448    121.4 / 72.9      110.1 / 65.7  2.7 / 2.7
-``apb_clk``    94     \-                89.3 / 51.6   5.9 / 5.4
+``core_clk``   10,508 270.4 / 168.7     238.0 / 142.3 27.1 / 24.8
+``rxl_clk0``   448    147.5 / 88.1      134.5 / 79.9  3.8 / 4.5
+``rxl_clk1``   448    143.9 / 85.7      130.3 / 77.2  7.5 / 7.5
+``rxl_clk2``   448    150.9 / 90.3      138.5 / 82.1  3.4 / 3.2
+``rxl_clk3``   448    153.2 / 91.2      137.1 / 81.4  8.2 / 7.9
+``apb_clk``    94     \-                90.3 / 51.0   3.9 / 6.1
 ============== ====== ================= ============= ==============
 
 The macros take the clock one level of the tree earlier than the registers
-beside them, and the profile macros' gates two, which sets ``core_clk``'s
-earliest sinks and most of its skew. Port registers lie at most 9.0 ps (SS)
-and 7.8 ps (FF) from their clock's mean arrival by our figures, and 9.3 ps
-(SS) by sign-off's, the farthest on ``core_clk``. A lane's data-minus-clock
-delay spreads over at most 38.5 ps (SS) and 22.2 ps (FF), on lane 2; the
-other lanes stay within 19.2 ps (SS) (r28; r25 had 33.7 ps on lane 2, r21
-at most 12.7 ps, on lane 1).
+beside them, and the profile macros' gates two. Port registers lie at most
+9.7 ps (SS) and 5.5 ps (FF) from their clock's mean arrival by our figures,
+and 9.7 ps (SS) by sign-off's, the farthest on ``core_clk``. A lane's
+data-minus-clock delay spreads over at most 36.1 ps (SS) and 19.9 ps (FF),
+on lane 2, whose capture register stands north of its pins; the other
+lanes stay within 26.4 ps (SS) (r31; r28 had 38.5 ps on lane 2).
 
-Scan chains (r28):
+Scan chains (r31):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -396,24 +417,26 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     694              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r28):
+Sign-off (r31):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
-setup slack, worst (SS, ``func``)            +15.7 ps
-hold slack, worst (FF)                       +1.9 ps
-port register from mean clock arrival (SS)   9.3 ps, on ``core_clk``
-power, workload run (TT)                     113.4 mW
+setup slack, worst (SS, ``func``)            +10.2 ps
+hold slack, worst (FF)                       +4.1 ps, ``scan_in[5]`` in ``shift``;
+                                             +5.99 ps between registers
+port register from mean clock arrival (SS)   9.7 ps, on ``core_clk``
+power, workload run (TT)                     113.7 mW
 power of the macros, model and 6 mW each     64.2 mW for the eight (the three
                                              profile macros 18.5 mW)
-static IR drop, ``VSS`` / ``VDD``            1.78% (12.4 mV) / 1.73% (12.1 mV)
-worst IR drop                                ``VSS`` near (180.8, 75.1), ``VDD`` near
-                                             (185.5, 77.0), in the south band
-DRC windows checked                          92 of 459 (``runs/r28_release13.rst``
+static IR drop, ``VSS`` / ``VDD``            1.70% (11.9 mV) / 1.68% (11.7 mV)
+worst IR drop                                ``VSS`` near (190.4, 77.8), ``VDD`` near
+                                             (186.9, 77.5), in the south band
+DRC windows checked                          92 of 459 (``runs/r31_release13.rst``
                                              for more draws)
-DRC markers not judged                       44,184 in 11 rules
-supply current at 0.7 V                      162 mA a net, about 10.1 mA a strap
-cells placed                                 83,859 and the eight macros
-utilization                                  57.9%
+DRC markers not judged                       44,394 in 12 rules
+supply current at 0.7 V                      162 mA a net, about 10.2 mA a strap
+cells placed                                 84,497 and the eight macros, 310 of
+                                             them spare cells
+utilization                                  58.1%
 ============================================ =====================================
