@@ -6,8 +6,9 @@ with three weaknesses listed: hold at FF kept 1.9 ps in sign-off where the
 flow's ECO kept 4 ps, the block had no spare cells, and the cause of lane 2's
 data-minus-clock spread (38.5 ps against 8.4 ps in r21) was not known. This
 record gives the cause of the first, the changes made for the first two, the
-cause of the third, and the figures of the whole sign-off r31. The release
-run r32 and the DRC draws r33 are added as they end.
+cause of the third, and the figures of the whole sign-off r31 and of the
+release run r32 (both SIGNOFF PASS). The DRC draws r33 are added as they
+end.
 
 Runs named here:
 
@@ -230,3 +231,16 @@ Cells by class in r31 (``make cell-classes``)::
 
 The hold cells end on 368 scan inputs (SI) alone, 363 functional inputs and
 11 of both (``make figures``).
+
+Release run r32
+---------------
+
+r32 was ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a fresh clone of
+commit 0b6219d, which records r31's figures. It built the same layout (its
+final DEF equals r31's byte for byte) and gave **SIGNOFF PASS** under the
+release bars: 28 checks passed, ``record`` among them (22 figures equal to
+r31's), and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
+``faults`` had nothing to judge. All twelve of our own checks passed. The
+run took 61 minutes from the clone. The test command of the README
+(``.ci/run``) passed in a fresh clone of commit 0b6219d with an empty HOME:
+8 checks passed, in 11 minutes.
