@@ -45,6 +45,7 @@ r29 release sign-off     +15.7    0        +1.9          0 tracks  0; pass 83,86
 r30 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  83,867 placed                 ``r28_release13.rst``
 r31 whole sign-off, 1.3  +10.2    0        +4.1          0 tracks  0; pass 84,505 placed; die 43,802 um2 ``r31_release13.rst``
 r32 release sign-off     +10.2    0        +4.1          0 tracks  0; pass 84,505 placed; die 43,802 um2 ``r31_release13.rst``
+r33 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  84,505 placed                 ``r31_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r31 (``belukha_ec``, release 1.3; r28's,

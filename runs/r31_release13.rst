@@ -7,8 +7,7 @@ flow's ECO kept 4 ps, the block had no spare cells, and the cause of lane 2's
 data-minus-clock spread (38.5 ps against 8.4 ps in r21) was not known. This
 record gives the cause of the first, the changes made for the first two, the
 cause of the third, and the figures of the whole sign-off r31 and of the
-release run r32 (both SIGNOFF PASS). The DRC draws r33 are added as they
-end.
+release run r32 (both SIGNOFF PASS) and of the DRC draws r33.
 
 Runs named here:
 
@@ -244,3 +243,67 @@ r31's), and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
 run took 61 minutes from the clone. The test command of the README
 (``.ci/run``) passed in a fresh clone of commit 0b6219d with an empty HOME:
 8 checks passed, in 11 minutes.
+
+DRC draws of the r31 layout
+---------------------------
+
+Sign-off's drc check runs the kit's deck on 92 of the die's 459 windows a
+run, drawn by the run's seed. As for the earlier layouts (r16, r22, r27,
+r30), r31's layout was drawn again with further seeds and the windows drawn
+over all runs were counted (r33).
+
+Each draw was ``signoff run signoff/belukha_ec.toml --only drc --seed N
+--out DIR -j 2`` on a copy of t40's final layout, whose DEF equals r31's and
+r32's byte for byte, four at a time beside r31 and r32 and seven after them;
+a draw took 30 to 35 minutes at two threads. ``scripts/drc_windows.py``
+placed each drawn window on the die's 27 x 17 grid, checked that every run
+read the same layout (by the DEF's checksum) and counted the union, with the
+DEF telling the windows with standard cells from those over the macros or
+the empty east edge.
+
+Windows of the r31 layout were drawn in 24 runs, r31's own draw and seeds 2
+to 24, all clean: no violation beyond the rules that stock blocks break too,
+which sign-off does not judge (43,462 to 49,432 markers a draw)::
+
+   union: 339 of 459 windows (73.9%) over 24 runs
+   goal 90% needs 414 windows, 75 more
+   windows with standard cells: 347, drawn 314 (90.5%)
+   windows without a standard cell (over the macros or empty): 112, drawn 25
+   never drawn: 120
+
+Windows drawn after each run, in the order above::
+
+   92, 153, 198, 227, 246, 264, 281, 287, 299, 309, 313, 316,
+   326, 326, 327, 330, 330, 331, 333, 335, 335, 337, 338, 339
+
+The map, top row first (``#`` drawn, ``.`` never drawn); rows 9 to 16 hold
+the macro row, column 26 the east edge with the equalizer's pins::
+
+   16 ##..#.#.#.###..#......##.##
+   15 ##..###...###..###....#..##
+   14 ##.####.####...##.#..###.##
+   13 ##..###...##....##.#..##.##
+   12 ##..##....#.#...##....##.##
+   11 ###.##...##.....#.....#..##
+   10 ##..##....##....#...###..##
+    9 ######.####.....##.#.##..##
+    8 ##..##..######..###..######
+    7 ##########################.
+    6 ##########################.
+    5 ###########################
+    4 ##########################.
+    3 ##########################.
+    2 ##########################.
+    1 ##########################.
+    0 ##########################.
+
+The goal of 90% of the die is missed, as on every layout before (r16:
+75.4%, r22: 75.2%, r27: 74.7%, r30: 74.1%): the south band, where the logic
+and the spare gates are, is nearly all drawn (314 of the 347 windows with
+standard cells, 90.5%), while the windows over the macros are seldom drawn.
+The detailed router found no violation anywhere on the die, but that is its
+own check and not the kit's deck.
+
+The guard of ``flow/extract.tcl`` was seen to stop the extraction, with no
+file written, on a copy of the platform's RC settings without its via
+lines.
