@@ -43,14 +43,15 @@ in the flow's timer on r28's final database::
     OpenROAD from the DEF, as sign-off extracts    -0.02 ps     +0.39 ps      1.91 ps
 
 The most above were macro inputs (a profile macro's ``wd_in``, a histogram
-macro's ``addr_in``): the 4.6 ps by which sign-off had read macro inputs
-below the ECO in r24, and for which the ECO padded every macro input under
-8 ps, came from here. The router's extraction gave 8% more capacitance than
+macro's ``addr_in``), as in r24, where sign-off read a macro input 4.6 ps
+below the ECO and the ECO then padded every macro input under 8 ps; r24's
+parasitics were not compared. The router's extraction gave 8% more capacitance than
 sign-off's, and the stages that source the platform's RC settings before
 extracting left each via layer at a thousandth of its resistance
 (``tools/README.rst`` gives the details). The mean is small, but the ends
-that bind are those behind long clock branches, where the capture clock
-takes more wire than the launch.
+that bind are those whose capture clock has more wire than their launch
+clock: at the worst end the capture clock arrives 23 ps after the launch
+clock, and sign-off's parasitics gave it 2.4 ps more of delay.
 
 Fix (commit 9bf78ac): the routing stage, the ECO and the final stage
 extract through ``flow/extract.tcl``, which reads the DEF in the open
@@ -118,10 +119,11 @@ BUFx2 (the paths have over 300 ps of setup slack), and such a buffer driving
 the wire up to the capture flop adds the spread: in r28 ``rxl_data2[6]``'s
 buffer drove 15.4 fF to a flop 72 um away in 56.6 ps, and the marker's
 3.8 fF in 31.6 ps. Lanes 0 and 3 have their flops within 15 um of the
-buffers, but for lane 3's marker flop in t40, 54.5 um away (lane 3's spread
-26.4 ps in r31, 5.1 ps in r28). The figure is within its limit of 60 ps, and the layout was not
-changed for it; holding each lane's capture register beside its pins, as the
-macros' output registers are held, would be the fix.
+buffers, but for lane 3's marker flop in t40, 54.5 um away (lane 3's
+spread 26.4 ps in r31, 5.1 ps in r28). The figure is within its limit of
+60 ps, and the layout was not changed for it; holding each lane's capture
+register beside its pins, as the macros' output registers are held, would
+be the fix.
 
 Trials
 ------
