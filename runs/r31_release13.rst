@@ -244,7 +244,8 @@ r31's), and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
 ``faults`` had nothing to judge. All twelve of our own checks passed. The
 run took 61 minutes from the clone. The test command of the README
 (``.ci/run``) passed in a fresh clone of commit 0b6219d with an empty HOME:
-8 checks passed, in 11 minutes.
+8 checks passed, in 11 minutes; so did a fresh clone of commit b5a2138,
+which holds the records of r31 to r33 (8 checks, 11 minutes).
 
 DRC draws of the r31 layout
 ---------------------------
