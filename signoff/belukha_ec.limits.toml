@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 50000                  # planned size; sign-off allows 1.5 times it after synthesis
 
 [limits]
 ir_drop_pct = 3                # static drop per rail, 6 mW assumed per SRAM
