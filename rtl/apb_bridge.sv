@@ -3,8 +3,9 @@
 // The bridge holds an access's fields in its own registers and raises req. The
 // register file answers with ack after it has done the access, and the bridge
 // passes the held answer to the bus, drops req and waits for ack to fall
-// before it raises req again. While the core is in reset the bus gets
-// apb_slverr at once, so no access waits for a reset to end.
+// before it raises req again. While the core or the bridge itself is in
+// reset, every transfer that is about to end gets apb_slverr at once: no
+// access waits for a reset to end, and none that a reset drops ends OKAY.
 module apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
@@ -83,9 +84,11 @@ module apb_bridge (
   // Bus side and req
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
+      // A setup phase, or an access phase still waiting, ends in the next
+      // cycle with slverr; the idle bus keeps slverr low.
       req        <= 1'b0;
       apb_ready  <= 1'b1;
-      apb_slverr <= 1'b0;
+      apb_slverr <= apb_sel & (~apb_enable | ~apb_ready);
       apb_rdata  <= '0;
     end else if (apb_ready) begin
       req        <= launch;
