@@ -228,17 +228,17 @@ Pin            Resets                                  Minimum assertion    Afte
                the bridge's view of the core           cycles (43.4 ns)     when the first comes within about two cycles of the
                                                                             release, rarely the first), and the profile macros
                                                                             clear for 256 cycles
-``apb_rst_n``  ``apb_clk``, the APB bridge only        4 ``apb_clk``        the bridge ignores ``apb_sel`` for two more
-                                                       cycles (32 ns)       ``apb_clk`` cycles
+``apb_rst_n``  ``apb_clk``, the APB bridge only        4 ``apb_clk``        the bridge answers every access with
+                                                       cycles (32 ns)       ``apb_slverr`` for two more ``apb_clk`` cycles
 ============== ======================================= ==================== =====================================================
 
-Both pins are active low, and every clock must run while either is
-asserted, because every register resets synchronously from its domain's
-two-stage synchronizer. The two resets need no order. Either can be
-asserted or released first, or both together, and the bench run ``resets``
-covers all three. A core reset drops ``eq_valid`` at the third or fourth
-``core_clk`` edge after the pin falls. While the core is in reset the bridge
-ends every APB access at once with ``apb_slverr``.
+Both pins are active low, and every clock must run while either is asserted,
+because every register resets synchronously from its domain's two-stage
+synchronizer. The two resets need no order. Either can be asserted or
+released first, or both together, and the bench run ``resets`` covers all
+three. A core reset drops ``eq_valid`` at the third or fourth ``core_clk``
+edge after the pin falls. While the core or the bridge is in reset, the
+bridge ends every APB access at once with ``apb_slverr``.
 
 Latency and the frame strobe
 ----------------------------

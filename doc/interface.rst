@@ -60,11 +60,14 @@ The bridge sees the core's reset through a two-stage synchronizer on
 ``apb_clk``. While it sees the core in reset, it completes an access in its
 first access cycle with ``apb_slverr`` high. An access whose setup phase is
 sampled at one of the first two ``apb_clk`` edges after ``core_rst_n`` rises
-still ends that way. An access that starts just after ``core_rst_n`` falls is
-passed to the core and ends with ``apb_slverr``. An access whose setup phase
-falls in the two cycles after ``apb_rst_n`` rises, while the bridge's own
-reset synchronizer still holds, completes at once with ``apb_slverr`` low and
-does nothing.
+still ends that way. An access that starts just after ``core_rst_n`` falls
+is passed to the core and ends with ``apb_slverr``. The bridge's own reset
+acts the same way. From the third ``apb_clk`` edge after ``apb_rst_n`` falls
+to the second edge after it rises, every access whose setup phase is sampled
+ends in its first access cycle with ``apb_slverr`` high and does nothing,
+and a transfer that is waiting for the core when that reset takes hold ends
+with ``apb_slverr``. The first access served is the one whose setup phase is
+sampled at the third edge after ``apb_rst_n`` rises.
 
 Where requests meet
 -------------------
@@ -91,9 +94,12 @@ after the event.
    * - Both residual samples select one entry
      - The entry moves by half the step times the sum of both residuals,
        unless the skip rule skips the update.
-   * - APB write to ``SLOT_DELAY`` in the cycle of a tracking move
+   * - APB write to ``SLOT_DELAY`` in the cycle of a tracking move (edge
+       n+5 of the specification, Delay tracking)
      - The written delay is taken, the move is dropped, the tables do not
-       shift, and the sums restart.
+       shift, and the sums restart. A write at n+6, where the tables shift,
+       comes after the move: the tables shift and the written delay is
+       taken.
    * - Peak search load and APB write of ``SLOT_DELAY`` or
        ``SLOT_CFG.in_use`` in one cycle
      - The load wins.
@@ -109,4 +115,5 @@ after the event.
        cycle
      - The clear wins.
    * - APB table write and the table shift of a tracking move in one cycle
+       (edge n+6)
      - The APB value is written, and the other entries shift.

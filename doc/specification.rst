@@ -70,16 +70,18 @@ edge finds all four lanes' synchronized flags set (see Lanes and latency),
 with the same latency as before.
 
 An APB reset alone returns the bridge to idle with ``apb_ready`` high and
-``apb_slverr`` low. A transfer that was in progress is lost. A write that had
-already reached the core is carried out there. The core keeps running, and a
-new transfer waits until the core has finished the old one. ``apb_ready``
-stays low for that time.
+``apb_slverr`` low. While the bridge is held in reset, from the third
+``apb_clk`` edge after ``apb_rst_n`` falls to the second edge after it
+rises, every access ends in its first access cycle with ``apb_slverr`` and
+changes nothing. A transfer that was waiting for the core when the reset
+took hold is lost and ends with ``apb_slverr``. A write in it may or may not
+have taken effect, since a write that had already reached the core is
+carried out there. The core keeps running, and a new transfer waits until
+the core has finished the old one. ``apb_ready`` stays low for that time.
 
 No port accepts a transfer while the logic behind it is in reset: the lanes'
 data are dropped, ``tx_data`` is not written into the history, and APB
-accesses end with ``apb_slverr`` (core reset) or are not started (APB reset,
-``apb_ready`` is held high but no register is accessed because the bridge
-ignores ``apb_sel`` until its reset synchronizer releases).
+accesses end with ``apb_slverr`` in a core reset and in an APB reset alike.
 
 Ports
 -----
@@ -184,12 +186,14 @@ k+16 are zero.
 
 A slot follows a tracking move of one symbol without a gap. Its window can't
 catch up with a long drift towards shorter delays, though, because it reads
-one word every two cycles, the symbol rate. After at least 41 net moves to
-shorter delays since its last refill, the slot refills by itself, and its
-estimate is zero for 7 cycles. The exact count depends on where the delay
-lies in its 48-lag word: a delay of 44 modulo 48 refills at the 41st move,
-one of 46 at the 43rd. ``SLOT_STAT.covered`` is set once the history written
-since reset covers lag D + 170, or the whole history is written.
+one word every two cycles, the symbol rate. A move to a shorter delay onto a
+delay of 3 modulo 48, other than 3, that lies at least 41 below the longest
+delay since the slot's last delay write, load or refill makes the slot
+refill by itself: with n the registering edge of the window's last counted
+word, the estimates registered at edges n+11 to n+17 are zero, and those
+words neither adapt nor count. The count is 41 to 88 moves, 41 from a delay
+of 44 modulo 48. ``SLOT_STAT.covered`` is set once 48 x (words written since
+reset) exceeds D + 170, or all 256 words are written.
 
 The output row forms, for each sample, sample minus the four slots'
 estimates, saturated symmetrically to -127..127: a difference of -128 or
@@ -239,11 +243,13 @@ largest residual in an update.
 An update is skipped whole when any of the six symbols of samples a and b is
 invalid, or when samples a and b select the same entry in two or three of
 the three tables. ``adapt_en`` and ``in_use`` are taken at the product edge,
-one edge before the update. After a tracking move at edge k, the updates at
-edges k+1 to k+4 are dropped, because their symbols belong to the old delay.
-After a delay write or a load at edge k, the updates at edges k+1 to k+19 are
-dropped: the words registered during the 16-cycle refill have no tap symbols
-to update with.
+one edge before the update. A word whose estimate the slot did not make
+(free or refilling when the estimate was registered) neither updates nor
+counts for tracking. After a tracking move at edge k (below), the updates at
+edges k+1 and k+3 are dropped, because their symbols belong to the old
+delay. After a delay write or a load at edge k, the updates at edges k+1 to
+k+19 are dropped: the words registered during the 16-cycle refill have no
+tap symbols to update with.
 
 Loop delay and margin. An entry change at edge k reaches the slot's estimate
 register at k+1, ``eq_data`` at k+2, the product register at k+3 and can
@@ -316,15 +322,26 @@ samples with the levels of their early symbols (lag D-1) and late symbols
 as 9), in 26-bit signed sums E and L, from the same words and positions as
 the update, counting only words with ``eq_valid`` high that the update skip
 rule does not skip; a window therefore spans at least twice its count in
-cycles. A window also ends at once when
-``track_log2`` is lowered below the count reached. Three edges after the
-registering edge of the window's last counted word it moves the delay to D-1 when
-abs(E) > abs(L) + 256 * ``track_thr``, or to D+1 when
-abs(L) > abs(E) + 256 * ``track_thr``, within the delay range, and counts the
-move in ``SLOT_STAT.moves``. On a move to D-1 the tables shift: tap 0 takes
-zero, tap 1 takes the old tap 0 and tap 2 the old tap 1. On a move to D+1,
-tap 0 takes the old tap 1, tap 1 the old tap 2, and tap 2 takes zero. The
-sums restart after every window, move or delay write.
+cycles. A window also ends with its next counted word, which is its last,
+when ``track_log2`` is lowered below the count reached. Otherwise its length
+follows ``track_log2`` as it changes, so raising it lengthens the running
+window. At edge n+5, where n is the registering edge of the window's last
+counted word, it moves the delay to D-1 when abs(E) > abs(L) + 256 *
+``track_thr``, or to D+1 when abs(L) > abs(E) + 256 * ``track_thr``, within
+the delay range, and counts the move in ``SLOT_STAT.moves``. On a move to
+D-1 the tables shift: tap 0 takes zero, tap 1 takes the old tap 0 and tap 2
+the old tap 1. On a move to D+1, tap 0 takes the old tap 1, tap 1 the old
+tap 2, and tap 2 takes zero. The tables shift at edge n+6, and the estimates
+registered from edge n+7 use the new delay and the shifted tables. The sums
+restart after every window, move or delay write.
+
+``track_en``, ``in_use`` and ``track_log2`` are taken at the edge that adds
+a word to the sums (n+2 for the word registered at n), and ``track_thr`` at
+edge n+4 of a window whose last counted word was registered at n. Tracking
+counts the words that the update rules neither skip nor drop. The sums are
+cleared in every edge in which the slot does not track and in the edge of
+every move, delay write or load. A move not yet made when tracking stops is
+dropped, and a refill runs on when ``in_use`` falls.
 
 Locator
 -------
@@ -336,14 +353,14 @@ over 2^k cycles (k = ``SCAN_CFG.window_log2``, 6 to 16),
 
   acc(l) = sum over p in {0, 6, 12, 18} of residual_p x level(symbol at lag l of sample p)
 
-in a 28-bit signed accumulator (a product with an invalid symbol is zero).
-A window starts only once the history covers its oldest lag, and cycles with
+in a 28-bit signed accumulator (a product with an invalid symbol is zero). A
+window starts only once the history covers its oldest lag, and cycles with
 ``eq_valid`` low do not count. At the end of the window each accumulator
-becomes an 8-bit log magnitude: zero for zero, else ((e + 1) << 3) | m, where
-e is the position of the leading one of abs(acc) and m the three bits below
-it (zeros where e < 3). The log values are written 16 lags to a profile word:
-lag b lands in byte b mod 16 of word (b / 16) mod 256 of profile macro
-b / 4096, byte 0 in bits [7:0].
+becomes an 8-bit log magnitude: zero for zero, else ((e + 1) << 3) | m,
+where e is the position of the leading one of abs(acc) and m the three bits
+below it, zero-filled below bit 0 (abs(acc) = 3 gives 20). The log values
+are written 16 lags to a profile word: lag b lands in byte b mod 16 of word
+(b / 16) mod 256 of profile macro b / 4096, byte 0 in bits [7:0].
 
 A scan runs windows ``first_window`` to ``last_window`` (a last below the
 first counts as the first), one after another, and is started by writing
@@ -351,10 +368,10 @@ first counts as the first), one after another, and is started by writing
 so windows run in pairs: the first is rounded down to even and the last up
 to odd. A start while a scan or search runs is ignored, and so are writes to
 ``SCAN_CFG``, ``SCAN_RANGE`` and ``SEARCH_CFG`` in that time, so the search
-always uses the settings of its own scan. Each window costs
-about 15 cycles beyond its 2^k for the reader's refill and the log
-conversion, so a full scan at the longest window takes 512 x 65,551 cycles,
-about 30.3 ms at LAGS = 24 (22.7 ms at 32).
+always uses the settings of its own scan. Each window costs 16 cycles beyond
+its 2^k at LAGS = 24 and 32, and 18 at 48, for the reader's refill and the
+log conversion, so a full scan at the longest window takes 512 x 65,552
+cycles, about 30.3 ms at LAGS = 24 (22.7 ms at 32, 15.2 ms at 48).
 
 A window opens once 48 x (words written since reset) reaches its oldest lag
 plus 144, or 7 cycles after the whole history has been written. Between
@@ -363,19 +380,20 @@ scans the locator leaves its history copy unread.
 Peak search
 -----------
 
-With ``CTRL.search_en`` set, the end of a scan starts the peak search. It
-reads the scanned profile words once for each free slot, in slot order. Each
-pass takes the largest bin that is at least ``threshold`` + 8k, where k is
-the scan's ``window_log2``, and that lies more than ``separation`` lags from
-every bin already taken in this search and from the centre lag (D + 1) of
-every slot in use. Of equal bins the lowest lag wins. A pass that finds
-nothing ends the search. Each pass takes the other slots' ``in_use`` and
-delays at its start, and reads one bin per cycle, so four passes over the
-whole profile take about 49,200 cycles (44 us). A slot that APB marks in use
-during its own pass is not loaded; that pass's bin is not taken, and the
-search goes on with the next free slot. Otherwise the slot of that pass is loaded: its delay
-becomes the clamped bin - 1, its tables are cleared, and ``in_use`` is set.
-Adaptation and tracking keep their settings.
+With ``CTRL.search_en`` set, the end of a scan starts the peak search. The
+bit is taken when a scan ends, and clearing it does not stop a running
+search. It reads the scanned profile words once for each free slot, in slot
+order. Each pass takes the largest bin that is at least ``threshold`` + 8k,
+where k is the scan's ``window_log2``, and that lies more than
+``separation`` lags from every bin already taken in this search and from the
+centre lag (D + 1) of every slot in use. Of equal bins the lowest lag wins.
+A pass that finds nothing ends the search. Each pass takes the other slots'
+``in_use`` and delays at its start, and reads one bin per cycle, so four
+passes over the whole profile take about 49,200 cycles (44 us). A slot that
+APB marks in use during its own pass is not loaded; that pass's bin is not
+taken, and the search goes on with the next free slot. Otherwise the slot of
+that pass is loaded: its delay becomes the clamped bin - 1, its tables are
+cleared, and ``in_use`` is set. Adaptation and tracking keep their settings.
 
 Profile macros
 --------------
@@ -400,9 +418,9 @@ Register map
 
 All registers are 32 bits at word addresses. Reserved bits read zero. A read
 or write of an unmapped address, a write to a read-only register, and any
-access while the core is in reset end with ``apb_slverr`` and change nothing.
-Byte strobes are honoured on every writable register; a write with no strobe
-set changes nothing.
+access while the core or the bridge is in reset end with ``apb_slverr`` and
+change nothing. Byte strobes are honoured on every writable register; a
+write with no strobe set changes nothing.
 
 ======================= =========== ===== ===================================================================
 Address                 Name        Type  Fields (reset value)
@@ -422,7 +440,7 @@ Address                 Name        Type  Fields (reset value)
                                           (0), [11:8] track_log2 (0), [31:16] track_thr (0)
 0x0044 + 16n            SLOT_DELAYn RW    [13:0] delay (1); writes are clamped to 1..12,284; reads give the
                                           delay in force
-0x0048 + 16n            SLOT_STATn  RO    [0] covered (the history covers the delay), [15:8] moves
+0x0048 + 16n            SLOT_STATn  RO    [0] covered (set once 48 x (words written since reset) exceeds D + 170, or all 256 words are written), [15:8] moves (moves since reset, modulo 256; delay writes and loads keep it)
 0x0100 + 64n + 16t + 4v TABLEn      RW    [20:0] entry of level v of tap t, sign-extended on read (0)
 0x8000 + 4q             PROFILE     RO    bins 4q to 4q+3, bin 4q in [7:0], q = 0..3,071
 ======================= =========== ===== ===================================================================
@@ -435,9 +453,10 @@ register's current value, and a clamp applies to the merged field (0x20
 written to ``SCAN_CFG`` gives 6). A write whose strobes miss every byte of a
 field that has a side effect (the delay in bytes 0 and 1 of ``SLOT_DELAY``,
 the entry in bytes 0 to 2 of a table word) does nothing there. A table write
-with partial strobes takes its other bytes from the entry as it was two
-cycles earlier, so up to three adaptation updates of that entry are lost.
-``STEPm`` and ``SLOT_CFG.step_sel`` reach a slot's products two cycles after the write.
+with partial strobes takes its other bytes from the entry as it stood three
+edges before the edge that writes it, so one or two adaptation updates of
+that entry are lost. ``STEPm`` and ``SLOT_CFG.step_sel`` reach a slot's
+products two cycles after the write.
 
 Floorplan and clocking
 ----------------------
