@@ -84,6 +84,13 @@ class bench_base;
   // APB cycle count, for the idle check after an APB reset
   int apb_cycle;
   int apb_reset_cycle;
+  int apb_drop_until;
+
+  // Numbers of the apb_clk rising edges that sampled the last setup phase
+  // and that first followed the last fall and rise of apb_rst_n
+  int apb_setup_edge;
+  int apb_reset_fall_edge;
+  int apb_reset_rise_edge;
 
   // Throughput count
   bit     counting;
@@ -181,14 +188,16 @@ class bench_base;
     end
   endfunction
 
-  // apb_ready with no transfer on the bus, sampled after each falling edge.
-  // The first cycles after an APB reset falls are left out because the
-  // master drops a transfer there that the bridge has not yet seen reset.
+  // apb_ready high and apb_slverr low with no transfer on the bus, sampled
+  // after each falling edge. A transfer that the master drops at an APB
+  // reset may wait in the bridge until the bridge's own reset ends it, so
+  // the first three cycles of that reset are left out.
   function void apb_side(int m, bit sel_applied);
     apb_cycle = m;
     hold_read_data();
-    if (sel_applied || m < 4 || m < apb_reset_cycle + 4) return;
-    if (apb_ready !== 1'b1) fail($sformatf("apb_ready %b with no transfer on the bus", apb_ready));
+    if (sel_applied || m < 4 || m < apb_drop_until) return;
+    if (apb_ready !== 1'b1 || apb_slverr !== 1'b0)
+      fail($sformatf("apb_ready %b, apb_slverr %b with no transfer on the bus", apb_ready, apb_slverr));
   endfunction
 
   // apb_rdata changes only as an answer or the bridge's reset raises
@@ -280,12 +289,19 @@ class bench_base;
   endfunction
 
   // APB master: one transfer, driven at the falling edge and sampled just
-  // after it
+  // after it. The master drops its transfer when apb_rst_n falls, as a
+  // requester in the same reset would. With apb_through_reset set it
+  // carries on like a requester outside that reset.
   bit apb_busy;
+  bit apb_through_reset;
 
   function real apb_negedge_after(real time_ns);
     real m = $ceil((time_ns - apb_origin) / apb_period - 0.5 + 1.0e-6);
     return apb_origin + (m + 0.5) * apb_period;
+  endfunction
+
+  function int apb_edge_after(real time_ns);
+    return int'($floor((time_ns - apb_origin) / apb_period)) + 1;
   endfunction
 
   task wait_apb_fall();
@@ -310,14 +326,15 @@ class bench_base;
     apb_wdata = wdata;
     apb_strb = write ? 4'(strb) : 4'd0;
     apb_prot = 3'($urandom_range(7, 0));
+    apb_setup_edge = apb_edge_after($realtime);
     wait_apb_fall();
-    if (!apb_rst_n) aborted = 1;
+    if (!apb_rst_n && !apb_through_reset) aborted = 1;
     apb_enable = 1;
     while (!aborted) begin
       fall = $realtime;
       wait_until(fall + 0.015);
       access_cycles++;
-      if (!apb_rst_n) begin
+      if (!apb_rst_n && !apb_through_reset) begin
         aborted = 1;
         break;
       end
@@ -335,11 +352,60 @@ class bench_base;
       if ($isunknown(apb_slverr) || (!write && !apb_slverr && $isunknown(apb_rdata)))
         fail($sformatf("APB access to 0x%04x answered with unknown bits", addr));
       wait_apb_fall();
+    end else if (!apb_rst_n && !apb_through_reset) begin
+      apb_drop_until = apb_reset_cycle + 4;
     end
     apb_sel = 0;
     apb_enable = 0;
     apb_busy = 0;
   endtask
+
+  // Edge named from the last APB reset
+  function string apb_reset_position(int edge_number);
+    if (edge_number >= apb_reset_rise_edge)
+      return $sformatf("edge %0d after apb_rst_n rose", edge_number - apb_reset_rise_edge + 1);
+    if (edge_number >= apb_reset_fall_edge)
+      return $sformatf("edge %0d after apb_rst_n fell", edge_number - apb_reset_fall_edge + 1);
+    return $sformatf("edge %0d before apb_rst_n fell", apb_reset_fall_edge - edge_number);
+  endfunction
+
+  // Outcome of the last transfer against the bridge's reset, which holds
+  // from the third apb_clk edge after apb_rst_n falls to the second after it
+  // rises. A setup phase sampled there ends in its first access cycle with
+  // slverr and changes nothing. A transfer still waiting for the core at
+  // the first of those edges is lost and ends with slverr, though a write
+  // may have been carried out. Every other transfer is served.
+  typedef enum int {APB_SERVED, APB_LOST, APB_REFUSED} apb_outcome_t;
+
+  function apb_outcome_t check_apb_outcome(bit write, int addr, int expected, int rdata, bit slverr,
+                                           int access_cycles, bit aborted);
+    int held_first = (apb_reset_fall_edge == NEVER) ? NEVER : apb_reset_fall_edge + 2;
+    int held_last = (apb_reset_rise_edge == NEVER) ? NEVER : apb_reset_rise_edge + 1;
+    int answer_edge = apb_setup_edge + access_cycles - 1;
+    string access = "read";
+    if (write) access = "write";
+    access = $sformatf("%s of 0x%04x with its setup phase at %s", access, addr, apb_reset_position(apb_setup_edge));
+    if (aborted) begin
+      fail($sformatf("%s was not answered", access));
+      return APB_LOST;
+    end
+    if (apb_setup_edge >= held_first && apb_setup_edge <= held_last) begin
+      if (!slverr || access_cycles != 1)
+        fail($sformatf("%s: slverr %0d after %0d access cycles, expected slverr after 1 while the bridge is in reset",
+                       access, slverr, access_cycles));
+      return APB_REFUSED;
+    end
+    if (apb_setup_edge < held_first && answer_edge >= held_first) begin
+      if (!slverr)
+        fail($sformatf("%s ended OKAY with 0x%08x after %0d access cycles, though the bridge's reset came while it waited",
+                       access, rdata, access_cycles));
+      return APB_LOST;
+    end
+    if (slverr || (!write && rdata != expected))
+      fail($sformatf("%s: slverr %0d, 0x%08x, expected OKAY%s", access, slverr, rdata,
+                     write ? "" : $sformatf(" with 0x%08x", expected)));
+    return APB_SERVED;
+  endfunction
 
   // Register access with the expected outcome of the map
   task reg_read(input int addr, output int data);
@@ -571,8 +637,11 @@ class bench_base;
   task apb_reset_for(real length_ns);
     apb_rst_n = 0;
     apb_reset_cycle = apb_cycle;
+    apb_reset_fall_edge = apb_edge_after($realtime);
+    apb_reset_rise_edge = NEVER;
     #(length_ns);
     apb_rst_n = 1;
+    apb_reset_rise_edge = apb_edge_after($realtime);
   endtask
 
   // Status polling
@@ -634,6 +703,11 @@ class bench_base;
     drop_by = 4;
     apb_cycle = 0;
     apb_reset_cycle = 0;
+    apb_drop_until = 0;
+    apb_through_reset = 0;
+    apb_setup_edge = 0;
+    apb_reset_fall_edge = NEVER;
+    apb_reset_rise_edge = NEVER;
     apb_sel = 0;
     apb_enable = 0;
     apb_write = 0;
