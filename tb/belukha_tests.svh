@@ -635,6 +635,9 @@ class bench_tests extends bench_base;
     real length_ns;
     int  old_value;
     int  new_value;
+    bit  write;
+    int  addr;
+    apb_outcome_t outcome;
 
     // Core reset alone in mid-traffic. An access whose setup phase is
     // sampled at the first or second apb_clk edge after the release still
@@ -658,40 +661,55 @@ class bench_tests extends bench_base;
     do reg_read(REG_STATUS, status); while (status[STATUS_PROF_CLEAR]);
     expect_zero_bins(0, 2 * lags - 1);
 
-    // APB reset alone during a write. A write whose setup phase falls in
-    // the first two cycles after the release completes at once, without
-    // slverr, and does nothing; one in the third cycle is carried out.
-    // STEP1 is used by no slot here.
+    // APB reset alone, with the master driving through it as a requester
+    // outside that reset would. A setup phase at the first or second
+    // apb_clk edge after the release ends at once with slverr and does
+    // nothing, and one at the third is served. STEP1 is used by no slot here.
     traffic_setup(delays);
     wait_cycles(200);
-    old_value = regs.value[REG_STEP + 4];
-    new_value = 'h1111;
-    fork
-      apb_transfer(1, REG_STEP + 4, new_value, 15, rdata, slverr, access_cycles, aborted);
-      begin
-        repeat (2) wait_apb_fall();
+    apb_through_reset = 1;
+    for (int edge_index = 1; edge_index <= 3; edge_index++)
+      for (int kind = 0; kind < 2; kind++) begin
+        write = kind == 0;
+        addr = write ? REG_STEP + 4 : REG_ID;
+        new_value = 'h0300 + 16 * edge_index;
+        wait_cycles(100);
+        wait_until(next_apb_negedge());
         apb_reset_pulse(APB_RESET_MIN);
-        apb_transfer(1, REG_STEP + 4, 'h2222, 15, rdata, slverr, access_cycles, aborted);
-        if (slverr || aborted || access_cycles != 1)
-          fail($sformatf("write in the first cycle after an APB reset: slverr %0d after %0d access cycles", slverr, access_cycles));
+        repeat (edge_index - 1) wait_apb_fall();
+        apb_transfer(write, addr, new_value, 15, rdata, slverr, access_cycles, aborted);
+        if (apb_setup_edge != apb_reset_rise_edge + edge_index - 1)
+          fail($sformatf("bench: setup phase at %s, meant for edge %0d after the release",
+                         apb_reset_position(apb_setup_edge), edge_index));
+        outcome = check_apb_outcome(write, addr, regs.expected(addr), rdata, slverr, access_cycles, aborted);
+        if (write && outcome == APB_SERVED) regs.value[addr] = new_value;
+        reg_check(REG_STEP + 4);
+        reg_check(REG_ID);
+      end
+
+    // Write and read with their setup phases while apb_rst_n is low, from
+    // the third edge after it fell
+    wait_cycles(100);
+    wait_until(next_apb_negedge());
+    fork
+      apb_reset_pulse(3 * APB_RESET_MIN);
+      begin
+        wait_apb_fall();
+        for (int kind = 0; kind < 2; kind++) begin
+          write = kind == 0;
+          addr = write ? REG_STEP + 4 : REG_SEARCH_CFG;
+          apb_transfer(write, addr, 'h0444, 15, rdata, slverr, access_cycles, aborted);
+          if (apb_setup_edge != apb_reset_fall_edge + 2 + 3 * kind)
+            fail($sformatf("bench: setup phase at %s, meant for edge %0d after the fall",
+                           apb_reset_position(apb_setup_edge), 3 + 3 * kind));
+          void'(check_apb_outcome(write, addr, regs.expected(addr), rdata, slverr, access_cycles, aborted));
+        end
       end
     join
-    reg_read(REG_STEP + 4, data);
-    if (!(data inside {old_value, new_value}))
-      fail($sformatf("STEP1 0x%04x after an APB reset, expected 0x%04x or 0x%04x", data, old_value, new_value));
-    regs.value[REG_STEP + 4] = data;
-    for (int edge_index = 2; edge_index <= 3; edge_index++) begin
-      wait_cycles(100);
-      wait_until(next_apb_negedge());
-      apb_reset_pulse(APB_RESET_MIN);
-      repeat (edge_index - 1) wait_apb_fall();
-      apb_transfer(1, REG_STEP + 4, 'h0300 + edge_index, 15, rdata, slverr, access_cycles, aborted);
-      if (slverr || aborted) fail($sformatf("write in cycle %0d after an APB reset ended with slverr", edge_index));
-      if (edge_index == 2 && access_cycles != 1)
-        fail($sformatf("write in the second cycle after an APB reset took %0d access cycles", access_cycles));
-      if (edge_index == 3) regs.value[REG_STEP + 4] = 'h0300 + edge_index;
-      reg_check(REG_STEP + 4);
-    end
+    repeat (2) wait_apb_fall();
+    reg_check(REG_STEP + 4);
+    reg_check(REG_SEARCH_CFG);
+    apb_through_reset = 0;
     for (int s = 0; s < 2; s++) begin
       reg_check(REG_SLOT_CFG + 16 * s);
       reg_check(REG_SLOT_DELAY + 16 * s);
