@@ -638,6 +638,8 @@ class bench_tests extends bench_base;
     bit  write;
     int  addr;
     apb_outcome_t outcome;
+    int  outcome_count [3];
+    string place;
 
     // Core reset alone in mid-traffic. An access whose setup phase is
     // sampled at the first or second apb_clk edge after the release still
@@ -759,26 +761,59 @@ class bench_tests extends bench_base;
     end
     wait_aligned();
 
-    // APB reset started in each APB cycle of one write
-    for (int offset = 0; offset < 8; offset++) begin
-      traffic_setup(delays);
-      old_value = regs.value[REG_STEP + 4];
-      new_value = 'h0100 * (offset + 1) + offset;
-      start = next_apb_negedge();
-      fork
-        apb_transfer(1, REG_STEP + 4, new_value, 15, rdata, slverr, access_cycles, aborted);
-        begin
-          wait_until(start + offset * apb_period + 0.25 * apb_period);
-          apb_reset_pulse(APB_RESET_MIN);
+    // APB reset of 4 cycles against one write and one read, their setup
+    // phases moved one apb_clk cycle at a time from the eighth edge before
+    // the pin falls to the fifth after it rises. The master drives through
+    // the reset, and for setup phases before the fall a second write comes
+    // from a master that drops it at the reset, whose value may land or not.
+    outcome_count = '{0, 0, 0};
+    for (int position = -8; position <= 8; position++)
+      for (int kind = 0; kind < 3; kind++) begin
+        if (kind == 2 && position > 0) continue;
+        if (kind == 0) traffic_setup(delays);
+        write = kind != 1;
+        addr = write ? REG_STEP + 4 : REG_SEARCH_CFG;
+        old_value = regs.value[REG_STEP + 4];
+        new_value = 'h0100 * (position + 9) + kind;
+        apb_through_reset = kind < 2;
+        wait_until(next_apb_negedge());
+        start = $realtime + apb_period;
+        fork
+          begin
+            wait_until(start + (8 + position) * apb_period - 0.1);
+            apb_transfer(write, addr, new_value, 15, rdata, slverr, access_cycles, aborted);
+          end
+          begin
+            wait_until(start + 8.25 * apb_period);
+            apb_reset_pulse(APB_RESET_MIN);
+          end
+        join
+        wait_until(next_apb_negedge() + 0.5 * apb_period);
+
+        place = apb_reset_position(apb_setup_edge);
+        if (kind < 2) begin
+          if (apb_setup_edge != apb_reset_fall_edge + position)
+            fail($sformatf("bench: setup phase at %s, meant for position %0d", place, position));
+          outcome = check_apb_outcome(write, addr, regs.expected(addr), rdata, slverr, access_cycles, aborted);
+          outcome_count[outcome]++;
         end
-      join
-      wait_until(next_apb_negedge() + 0.5 * apb_period);
-      reg_read(REG_STEP + 4, data);
-      if (!(data inside {old_value, new_value}))
-        fail($sformatf("STEP1 0x%04x after an APB reset in cycle %0d of a write", data, offset));
-      regs.value[REG_STEP + 4] = data;
-      reg_check(REG_SLOT_DELAY);
-      reg_check(REG_SCAN_CFG);
+        reg_read(REG_STEP + 4, data);
+        if (kind == 2 || (kind == 0 && outcome == APB_LOST)) begin
+          if (!(data inside {old_value, new_value}))
+            fail($sformatf("STEP1 0x%04x after a write at %s, expected 0x%04x or 0x%04x",
+                           data, place, old_value, new_value));
+        end else if (data != ((kind == 0 && outcome == APB_SERVED) ? new_value : old_value)) begin
+          fail($sformatf("STEP1 0x%04x after an access at %s, outcome %s", data, place, outcome.name()));
+        end
+        regs.value[REG_STEP + 4] = data;
+        if (kind == 1) reg_check(REG_SEARCH_CFG);
+        reg_check(REG_SLOT_DELAY);
+        reg_check(REG_SCAN_CFG);
+      end
+    apb_through_reset = 0;
+    for (int i = 0; i < 3; i++) begin
+      outcome = apb_outcome_t'(i);
+      if (outcome_count[i] == 0) fail($sformatf("bench: no transfer of the APB reset sweep had outcome %s", outcome.name()));
     end
 
     // Accesses while the core is in reset end at once with slverr
