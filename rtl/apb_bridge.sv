@@ -70,8 +70,10 @@ module apb_bridge (
   assign launch      = core_running & ~ack_seen & (apb_ready ? setup_phase : ~req);
 
   // Request fields
-  // These have no reset. After an APB reset the core may still be reading
-  // them for a few core cycles, so they change only when a handshake starts.
+  // These have no reset. They load as a handshake starts, and also at each
+  // setup phase in the bridge's own reset, where none starts. The register
+  // file takes them within five core cycles of req rising, well inside the
+  // apb_clk cycle before they can load again.
   always_ff @(posedge apb_clk) begin
     if (launch) begin
       req_write <= apb_write;
