@@ -33,20 +33,15 @@ proc arrivals {excerpt pin} {
 }
 
 # Sinks
-# A register's clock arrival is taken midway between its early and late arrival, so the OCV
-# derates cancel. Macros and clock gates are not sinks of the tree.
+# Every register and every macro clock pin is a sink. A sink's clock arrival is taken midway
+# between its early and late arrival, so the OCV derates cancel. Clock gates are not sinks: the
+# registers and macros behind them are.
 proc is_macro {cell} {
     [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock
 }
 
 proc clock_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![is_macro [$pin instance]]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
+    all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins
 }
 
 proc arrival {pin side} {
@@ -92,15 +87,25 @@ foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
 }
 
 # Skew, insertion and port registers by clock
+# Skew and insertion take every sink. The mean is taken over the registers alone, as the port
+# budgets' reference register is chosen, so that the port offsets match sign-off's.
 set report [open $::env(OUTPUT_DIR)/clocks_$corner.txt w]
-puts $report [format "%-9s %7s %8s %8s %8s %8s %7s %10s" \
-    clock sinks min_ps mean_ps max_ps skew_ps ports port_off_ps]
+puts $report [format "%-9s %7s %6s %8s %8s %8s %8s %7s %10s" \
+    clock sinks macros min_ps mean_ps max_ps skew_ps ports port_off_ps]
 foreach clock {core_clk rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk} {
     set latencies [dict create]
+    set registers {}
+    set macros {}
     set late 0.0
     set pins [clock_pins $clock]
     foreach pin $pins {
-        dict set latencies [get_full_name $pin] [latency $pin]
+        set name [get_full_name $pin]
+        dict set latencies $name [latency $pin]
+        if {[is_macro [$pin instance]]} {
+            lappend macros $name
+        } else {
+            lappend registers [latency $pin]
+        }
         set late [expr {max($late, [get_property $pin arrival_max_rise])}]
     }
 
@@ -116,7 +121,7 @@ foreach clock {core_clk rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk} {
         }
     }
     set values [dict values $latencies]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set offset 0.0
@@ -131,13 +136,16 @@ foreach clock {core_clk rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 apb_clk} {
             }
         }
     }
-    puts $report [format "%-9s %7d %8.1f %8.1f %8.1f %8.1f %7d %10.1f  %s" $clock [llength $values] \
-        $low $mean $high [expr {$high - $low}] $ports $offset $worst]
+    puts $report [format "%-9s %7d %6d %8.1f %8.1f %8.1f %8.1f %7d %10.1f  %s" $clock [llength $values] \
+        [llength $macros] $low $mean $high [expr {$high - $low}] $ports $offset $worst]
     set ranked [lsort -real -stride 2 -index 1 $latencies]
-    puts $excerpt [format "%s: %d sinks, latency %.1f to %.1f ps, midway between early and late" $clock \
-        [llength $values] $low $high]
+    puts $excerpt [format "%s: %d sinks (%d macros), latency %.1f to %.1f ps, midway between early and late" \
+        $clock [llength $values] [llength $macros] $low $high]
     arrivals $excerpt [get_pins [lindex $ranked 0]]
     arrivals $excerpt [get_pins [lindex $ranked end-1]]
+    foreach name $macros {
+        arrivals $excerpt [get_pins $name]
+    }
     set period [get_property [get_clocks $clock] period]
     if {$clock ne "apb_clk"} {
         figure skew_${clock}_$corner [expr {$high - $low}] 80
