@@ -14,6 +14,9 @@ tree_options = -max_skew 30
 # margin, to keep slack in hand there.
 hold_options = -hold_missed_only
 
+# Routing layers of single nets, which OpenROAD sets only for all clock nets at once
+layer_hook = tools/layers.tcl
+
 # Synthesis message that a constraint names nothing or failed
 synthesis_unmatched = SDC-002
 
