@@ -48,7 +48,7 @@ PDN_KEY := $(call key,flow/pdn.tcl,$(FLOORPLAN_KEY))
 SCAN_KEY := $(call key,flow/scan.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,flow/place.tcl flow/cells.tcl flow/scan.tcl $(FUNC_SDC),$(SCAN_KEY))
 CTS_KEY := $(call key,flow/cts.tcl flow/cells.tcl flow/scan.tcl flow/timing.tcl $(FUNC_SDC),$(PLACE_KEY) $(tree_options) $(hold_options))
-ROUTE_KEY := $(call key,flow/route.tcl flow/cells.tcl flow/timing.tcl flow/extract.tcl $(FUNC_SDC),$(CTS_KEY) $(hold_options))
+ROUTE_KEY := $(call key,flow/route.tcl flow/cells.tcl flow/timing.tcl flow/extract.tcl $(layer_hook) $(FUNC_SDC),$(CTS_KEY) $(hold_options))
 ECO_KEY := $(call key,flow/eco.tcl flow/cells.tcl flow/timing.tcl flow/extract.tcl $(FUNC_SDC),$(ROUTE_KEY) $(hold_options))
 VT_KEY := $(call key,flow/vt.tcl flow/timing.tcl $(FUNC_SDC),$(ECO_KEY))
 
@@ -160,7 +160,7 @@ $(CTS_DONE): | $(PLACE_DONE)
 $(ROUTE_DONE): | $(CTS_DONE)
 	$(call stage_begin,$(ROUTE_DIR))
 	INPUT_DB=$(CTS_DIR)/$(DESIGN).odb SDC_FILE=$(FUNC_SDC) STAGE_DIR=$(ROUTE_DIR) FLOW_DIR=flow \
-		HOLD_OPTIONS="$(hold_options)" \
+		HOLD_OPTIONS="$(hold_options)" LAYER_HOOK=$(layer_hook) \
 		$(call layout,flow/route.tcl) > $(ROUTE_DIR)/log.txt 2>&1 \
 		|| { tail -n 20 $(ROUTE_DIR)/log.txt; exit 1; }
 	$(call stage_end,$(ROUTE_DIR),$@)

@@ -160,8 +160,8 @@ file rename -force $stage_dir/timing.txt $stage_dir/timing_tree.txt
 # Setup at SS, hold at both corners. Hold is repaired here only where an end misses by more than
 # 10 ps, and only up to -10 ps: on placement estimates this stage padded hundreds of macro inputs
 # and scan links that met hold by some picoseconds on the extracted wires (the release 1.1 record
-# of hold buffers, and the trials of 1.3). Routing repairs hold to 0 on global routes, and the
-# ECO to 6 ps on the extracted wires.
+# of hold buffers, and the trials of 1.3). Routing repairs hold the same way on global routes,
+# and the ECO to 6 ps on the extracted wires.
 repair_setup
 repair_hold -10
 detailed_placement

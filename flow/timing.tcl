@@ -105,14 +105,9 @@ proc route_report {stage_dir name value} {
     close $report
 }
 
-# Global routes of every net, with the router's report kept in the log. The overflow, read from
-# the total of the router's congestion table, goes to route.txt, where the sign-off script holds
-# it to zero. The router's marker file is no count, because a route that leaves no overflow
-# keeps the markers of an earlier one in it.
-proc global_route_counted {stage_dir name args} {
-    route_report $stage_dir ${name}_overflow [global_route_overflow $stage_dir $name {*}$args]
-}
-
+# Global routes of every net, with the router's report kept in the log. Returns the overflow,
+# read from the total of the router's congestion table. The router's marker file is no count,
+# because a route that leaves no overflow keeps the markers of an earlier one in it.
 proc global_route_overflow {stage_dir name args} {
     with_output_to_variable log {
         global_route -congestion_report_file $stage_dir/$name.rpt -verbose {*}$args

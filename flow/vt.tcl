@@ -210,7 +210,8 @@ if {$wns < $setup_floor - 0.1} {
     error "vt: setup at SS is $wns ps after the swaps, under $setup_floor ps (the margin of $margin ps,\
         or the slack before the swaps where that was less)"
 }
-if {$hold < $hold_before} {
+# Hold may move by the timer's rounding: 0.9 fs in trial t44.
+if {$hold < $hold_before - 0.01} {
     error "vt: hold at FF fell from $hold_before to $hold ps"
 }
 set list [open $stage_dir/swapped.txt w]
