@@ -1,6 +1,6 @@
-# Proof that the RTL equals in function the RTL frozen with the outline, with the two changes made
-# since: release 1.2's symmetric saturation of eq_data, and release 1.3's clock gates in front of
-# the profile macros
+# Proof that the RTL equals in function the RTL frozen with the outline, with the three changes
+# made since: release 1.2's symmetric saturation of eq_data, and release 1.3's clock gates in front
+# of the profile macros and answer of the APB bridge in its own reset
 
 FROZEN_COMMIT := 6521c28
 FROZEN_FILES = $(shell git ls-tree --name-only $(FROZEN_COMMIT) rtl/)
@@ -17,6 +17,11 @@ SATURATION_PATCH := eco/saturation.patch
 # gate closed by ce changes nothing rests on the macro's model (no write and no read on an edge
 # with ce low), which the bench runs on the RTL and sign-off's gate simulation on the netlists.
 MACRO_GATE_COMMIT := 87f51ea
+
+# The bridge's answer in its own reset is the RTL change from the commit before BRIDGE_FIRST to
+# BRIDGE_LAST, the fix and its comment.
+BRIDGE_FIRST := 3aaec95
+BRIDGE_LAST := d97f300
 define frozen_saturation
 	git show $(SATURATION_COMMIT):$(SATURATION_PATCH) \
 		| awk '/^diff --git/ { keep = ($$3 ~ /^a\/rtl\//) } keep' > $(1)/saturation_rtl.patch
@@ -25,6 +30,9 @@ define frozen_saturation
 	git diff $(MACRO_GATE_COMMIT)^ $(MACRO_GATE_COMMIT) -- rtl/ > $(1)/macro_gate_rtl.patch
 	test "$$(grep -c '^diff --git' $(1)/macro_gate_rtl.patch)" -eq 1
 	patch -s --fuzz=0 -d $(1)/frozen_rtl -p2 < $(1)/macro_gate_rtl.patch
+	git diff $(BRIDGE_FIRST)^ $(BRIDGE_LAST) -- rtl/ > $(1)/bridge_rtl.patch
+	test "$$(grep -c '^diff --git' $(1)/bridge_rtl.patch)" -eq 1
+	patch -s --fuzz=0 -d $(1)/frozen_rtl -p2 < $(1)/bridge_rtl.patch
 endef
 FROZEN_DIR ?= $(BUILD)/equivalence_frozen
 FROZEN_FAULT_DIR ?= $(BUILD)/equivalence_frozen_bad
@@ -64,7 +72,7 @@ endef
 # The checker refuses paths through links, so it runs in the real folder.
 frozen_proof = cd $$(realpath $(1)/$(2)) && $(call equivalence,job.yaml) > log.txt 2>&1
 
-# The netlist of the RTL is proved equal to the frozen RTL with the saturation change and to the
+# The netlist of the RTL is proved equal to the frozen RTL with those changes and to the
 # RTL itself, which ties the two together.
 equivalence-frozen:
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
