@@ -19,14 +19,16 @@ Die
 
 The outline has been fixed since RTL freeze. The netlist of the freeze
 (22,661 um2 with the macros) at 54% starting utilization, as a 1.6:1
-rectangle lying west to east, gave a core of 600 rows of 4,797 sites
-(259.04 x 162.00 um). With a 2.16 um margin the die is 263.358 x 166.32 um.
+rectangle lying west to east, gave a core of 600 rows of 4,797 sites (259.04
+x 162.00 um). With a 2.16 um margin the die is 263.358 x 166.32 um.
 ``flow/floorplan.tcl`` gives the core as those rows and sites, so a new
 netlist changes only the starting utilization, and the floorplan check holds
-that within two points of 54% and the die to the outline. The netlist of r08
-(22,716 um2) starts at 54.1%. The row count is a multiple of eight
-(2.16 um), so the core's north edge, where the macros stand, lies on the
-48 nm grid of M4 and their pins stay on track.
+that within two points of 54% and the die to the outline. The netlist of r34
+(22,235.9 um2) starts at 53.0%, under the 54% that the requirements set,
+because the outline and the pins stay as they were frozen, so that the block
+drops into the top unchanged. The row count is a multiple of eight (2.16
+um), so the core's north edge, where the macros stand, lies on the 48 nm
+grid of M4 and their pins stay on track.
 
 Macro row
 ---------
@@ -99,29 +101,31 @@ Other cells may share both kinds of region.
 
 Global placement aims at a density of 0.5, under the 0.65 the placer would
 take, because the slots' datapaths fill the south band and its horizontal
-tracks run short first. It also looks at global routes as it goes and
-swells the cells where they crowd, until the routes ask for at most 80% of
-the routing capacity: the band's horizontal tracks run short while the
-vertical layers are half used, and the clock trees and repair still add
-cells.
-Trial global routes then judge the placement with a reserve of 30% of each
-layer, five points over the routing stage's, for the clock trees and repair
-buffers still to come. Every cell within 10 um of an edge over that capacity
-keeps two free sites on each side, and placement goes on from where it
-stands, until a trial route is clean or after four rounds (r13: 21, 4, 4
-and 10 tracks in four rounds; 23,862 padded cells).
+tracks run short first. It also looks at global routes as it goes and swells
+the cells where they crowd, until the routes ask for at most 80% of the
+routing capacity: the band's horizontal tracks run short while the vertical
+layers are half used, and the clock trees and repair still add cells. Trial
+global routes then judge the placement with a reserve of 30% of each layer,
+five points over the routing stage's, for the clock trees and repair buffers
+still to come. Every cell within 10 um of an edge over that capacity keeps
+two free sites on each side, and placement goes on from where it stands,
+until a trial route is clean or for at most six rounds. A padded cell near
+an edge that is still over capacity in the next round keeps four sites on
+each side. The tracks over capacity in each round are in the run records.
 
 Soft blockages keep global placement out of the 3 um beside each macro's pin
 edge, where the pins' own M4 wires take most of the tracks. Repair and
 legalization may still put buffers and registers there, at the pins.
 
 Global routing weighs capacity only, not slack: in this band timing-driven
-routing left two to three times the edges over capacity (``runs/r10``).
-In r13 it ends with no track over the 25% reserve before repair, after it
-and in the ECO's incremental route. The count moves with the placement: on
-four other placement seeds the same flow leaves 0, 0, 0 and 2 tracks.
+routing left two to three times the edges over capacity (``runs/r10``). The
+routing stage's global route must end with no track over the 25% reserve
+before repair, after it and in the ECO's incremental route, and our own
+check fails the layout otherwise. The count moves with the placement: on
+four other placement seeds the r13 flow left 0, 0, 0 and 2 tracks.
 
-The utilization is 59.8% in the final layout (r13).
+The final layout's utilization is given with its run in the integration
+notes (*Integrating belukha_ec*, Figures of the current layout).
 
 Power grid
 ----------
@@ -144,32 +148,42 @@ where the M3 and M6 straps cross (992 stacks).
 Sign-off computes the static drop at TT and the nominal 0.7 V, with the
 power of the bench's workload run and 6 mW in each macro, and each net held
 ideal along its 16 M7 strap pins. The budget of 3% is therefore 21 mV per
-rail. In r13 the worst drop is 14.0 mV (1.99%) on ``VDD``, at the south
-edge of ``hist1``. With the M5 and M6 straps both 10.8 um apart and the rails
-on M5 (r10) it was 18.6 mV (2.66%).
+rail. The current layout's worst drop is in the integration notes' figures.
+With the M5 and M6 straps both 10.8 um apart and the rails on M5 (r10) it
+was 18.6 mV (2.66%).
 
 Clocks
 ------
 
 ``core_clk`` enters at the north edge centre and its tree spans the core.
 The SRAM clock pins hang on the register tree rather than on a macro tree of
-their own. Each macro gets a leaf buffer of its own, fed from the net that
-feeds the nearest register leaf, so it is clocked like the registers beside
-its pins. Sign-off holds every register on a port path to within 45 ps (5%
-of the period) of the clock's mean arrival. The transmit tap's registers
-stand under the north pins, in the history writer's column, and the output
-row in the east strip, both far from the root at the north centre. The tree
-is therefore balanced to bring them near its mean rather than near its root.
-In r13 the farthest port register lies 6.4 ps from the mean at SS
-(sign-off).
+their own. Each histogram macro gets a leaf buffer of its own, fed one level
+of the tree above the nearest register leaf, so it takes the clock one level
+earlier than the registers beside its pins. Each profile macro's own clock
+gate (ICGx4, about twice the delay of a leaf buffer) is fed two levels
+above. The registers that drive the macro inputs store the polarity that the
+pins need, with no logic between, so with the macros clocked like those
+registers the inputs missed hold and needed over a thousand hold cells. The
+writes into the macros have the setup slack for the earlier clock. Skew and
+insertion are measured over every sink, the macro clock pins included.
+Sign-off holds every register on a port path to within 45 ps (5% of the
+period) of the clock's mean arrival. The transmit tap's registers stand
+under the north pins, in the history writer's column, and the output row in
+the east strip, both far from the root at the north centre. The tree is
+therefore balanced to bring them near its mean rather than near its root.
+The farthest port register's offset from the mean is in the integration
+notes' figures.
 
 Each lane clock enters on the west edge among its own 49 pins and drives a
 small tree over that lane's capture register and elastic buffer, 448 flops
-near the pins. The capture flops stand in a column along their pins. With
-data valid 320 ps either side of the edge, setup slack is about
-320 - (d - L) - 55 ps and hold slack about 320 + (d - L) - 20 ps, where d is
-the pin-to-flop data delay and L the clock insertion, so d is balanced
-against L and the spread of d - L over the 49 inputs is held to 60 ps.
+near the pins. No region holds the capture flops: the tree stage puts a port
+buffer at each lane input, and the placer puts the flops by their wires and
+timing. Where each lane's flops stand in the current layout is in the
+integration notes' figures. With data valid 320 ps either side of the edge,
+setup slack is about 320 - (d - L) - 55 ps and hold slack about 320 + (d -
+L) - 20 ps, where d is the pin-to-flop data delay and L the clock insertion,
+so d is balanced against L and the spread of d - L over the 49 inputs is
+held to 60 ps.
 
 ``apb_clk`` runs at 125 MHz and has a small tree under the bridge at the
 south edge.
@@ -177,8 +191,12 @@ south edge.
 Routing layers
 --------------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the rails and the
-cells' own pins, and M8 and M9 are left to the top.
+Signals route on M2 to M7 and clocks on M4 to M7. The trunks of the clock
+trees, the nets that drive only buffers, keep to M5 to M7, so that M4, the
+fullest layer, keeps its tracks for the signals and the leaf nets. Its rows
+under the M6 straps lose tracks to the via pads, and a clock trunk along
+such a row can leave it over capacity. M1 holds the rails and the cells' own
+pins, and M8 and M9 are left to the top.
 
 Scan
 ----
@@ -186,14 +204,13 @@ Scan
 Every flop becomes a scan flop after the floorplan. There are 20 chains, none
 crossing a clock domain:
 
-========== ============== ================ ===============================
-Chains     Clock          Flops per chain  Leaves visited (r13)
-========== ============== ================ ===============================
-0 to 3     ``rxl_clkN``   448              43 to 52
-4          ``apb_clk``    94               5
-5 to 18    ``core_clk``   715              31 to 51
-19         ``core_clk``   714              33
-========== ============== ================ ===============================
+========== ============== ================
+Chains     Clock          Flops per chain
+========== ============== ================
+0 to 3     ``rxl_clkN``   448
+4          ``apb_clk``    94
+5 to 19    ``core_clk``   a fifteenth each
+========== ============== ================
 
 The chains are stitched after global placement. The core's flops are cut
 into 15 slices of equal count from west to east, and each chain runs up the
@@ -206,8 +223,8 @@ first and nearest flop first within a leaf. A link between flops on two
 leaves sees the skew and the derated part of both branches, so in r07 most
 links needed a hold buffer in shift at FF. In r08 the chains changed leaf
 857 times, and the strings of hold buffers that pad only a scan input fell
-from 3,171 to 464; in r13 they change leaf 800 times and 449 such strings
-remain. The lengths and leaves of every chain are in
+from 3,171 to 464. The current chain lengths are in the integration notes'
+figures, and the lengths and leaves of every chain of a build in
 ``build/7_cts/scan_chains.txt``.
 
 ``scan_en`` gets a buffer tree of its own, with leaf buffers over 12 um
