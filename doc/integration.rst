@@ -6,7 +6,7 @@ and the DSP places four of them, one per fiber. It brings its own clock
 trees, scan chains and power grid up to M7. Samples come in on the west edge
 and leave on the east edge, where the equalizer abuts. The outline has been
 fixed since RTL freeze, and the pins since release 1.0. Every figure marked
-with a run, such as r31, comes from the current layout and will move when it
+with a run, such as r34, comes from the current layout and will move when it
 is rebuilt.
 They are kept in the tables of the last section, *Figures of the current
 layout*.
@@ -26,7 +26,7 @@ parasitics      ``belukha_ec_ss.spef``, ``belukha_ec_ff.spef`` (one
 constraints     ``belukha_ec_func.sdc``, ``belukha_ec_shift.sdc``
 =============== ==========================================================
 
-Release 1.3 (the current layout, r31) has the function of release 1.2
+Release 1.3 (the current layout, r34) has the function of release 1.2
 (each ``eq_data`` sample saturates to -127..127) and a new layout. Its
 outline, pins, pin order and M7 supply straps are those of 1.2, which the
 footprint check compares with 1.2's final layout, so the top's floorplan,
@@ -124,14 +124,14 @@ path arcs, and the SDC views name the reference register, so the top's
 timing sees both. Insertion delay and the mean arrival of every clock at SS
 and FF are in the figures below.
 
-Inside the block every hold path between registers and macros keeps the
-ECO's margin of 6 ps at FF in sign-off (5.99 ps at worst in r31), and setup
-keeps 10 ps at SS (+10.2 ps): flat timing at a top has read a block's inner hold 4 to 6 ps
-worse than the block alone, so the top should time the block flat, with its
-netlist and SPEF, and find that margin there. Paths from the input ports
-keep less, since their budgets count from a reference register that the
-block's flow and sign-off pick corner by corner: ``scan_in`` in mode shift
-keeps 4.1 ps at FF.
+Inside the block every hold path keeps the ECO's margin of 6 ps at FF in
+sign-off (6.04 ps at worst in r34), and setup keeps 10 ps at SS (+10.2 ps):
+flat timing at a top has read a block's inner hold 4 to 6 ps worse than the
+block alone, so the top should time the block flat, with its netlist and
+SPEF, and find that margin there. Paths from the input ports can keep less,
+since their budgets count from a reference register that the block's flow
+and sign-off pick corner by corner; in r34 none keeps less than 6.04 ps at
+FF.
 
 The output pins of the models carry a capacitance, the block's own wire to
 the pin, which a timer adds to the load that the top puts on the pin. Read
@@ -338,11 +338,11 @@ its vias onto the straps is not in it and adds to it.
 Not checked
 -----------
 
-- Part of sign-off's comparison of the RTL with the final netlist. In r31 it
+- Part of sign-off's comparison of the RTL with the final netlist. In r34 it
   proves every output, every macro input, every register's clock and reset,
-  and every other compare point but 135 of 39,019, bits of the slots' step
+  and every other compare point but 124 of 39,019, bits of the slots' step
   products, which rest on 64 random runs of 20,000 cycles that showed no
-  difference (r28: 130 of 39,019; r13 left 129 of 39,169).
+  difference (r31: 135 of 39,019; r13 left 129 of 39,169).
 - The SRAM macros' timing, power and layout (above).
 - DRC ran on part of the die's windows, and markers in rules that stock
   blocks break too were not judged (figures below). The kit has no antenna
@@ -365,7 +365,7 @@ Figures of the current layout
 
 These tables change with every layout. Each names the run that made it.
 
-Pins (r08, and the same in r13, r20, r21, r25, r28 and r31, whose floorplans keep
+Pins (r08, and the same in r13, r20, r21, r25, r28, r31 and r34, whose floorplans keep
 r08's places), at their centres in um from the lower left corner:
 
 ========= ===================================================================
@@ -383,30 +383,33 @@ South     ``apb_*`` over x = 147.18 to 199.88, except ``apb_prot`` at 0.78
           ``scan_en`` at 101.10, ``scan_mode`` at 2.99
 ========= ===================================================================
 
-Clocks (r31, ps). Insertion is the latest arrival at any register with the
-late derate. The mean is taken over the registers, each at the midpoint of
-its early and late arrival.
+Clocks (r34, ps). Skew spans every sink, registers and macro clock pins,
+each at the midpoint of its early and late arrival, and insertion is the
+latest arrival at any sink with the late derate. The mean is taken over the
+registers, as the port budgets' reference register is chosen.
 
-============== ====== ================= ============= ==============
-Clock          Sinks  Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
-============== ====== ================= ============= ==============
-``core_clk``   10,508 270.4 / 168.7     238.0 / 142.3 27.1 / 24.8
-``rxl_clk0``   448    147.5 / 88.1      134.5 / 79.9  3.8 / 4.5
-``rxl_clk1``   448    143.9 / 85.7      130.3 / 77.2  7.5 / 7.5
-``rxl_clk2``   448    150.9 / 90.3      138.5 / 82.1  3.4 / 3.2
-``rxl_clk3``   448    153.2 / 91.2      137.1 / 81.4  8.2 / 7.9
-``apb_clk``    94     \-                90.3 / 51.0   3.9 / 6.1
-============== ====== ================= ============= ==============
+============== ============ ================= ============= ==============
+Clock          Sinks        Insertion, SS/FF  Mean, SS/FF   Skew, SS/FF
+============== ============ ================= ============= ==============
+``core_clk``   10,508 and   300.3 / 181.5     247.5 / 148.6 53.2 / 36.4
+               8 macros
+``rxl_clk0``   448          140.3 / 84.5      128.0 / 76.7  2.3 / 3.3
+``rxl_clk1``   448          142.6 / 85.0      129.9 / 77.1  3.6 / 5.0
+``rxl_clk2``   448          165.4 / 100.5     149.9 / 90.1  6.8 / 5.9
+``rxl_clk3``   448          125.6 / 76.0      113.5 / 67.7  2.9 / 3.8
+``apb_clk``    94           \-                88.9 / 49.9   6.5 / 7.7
+============== ============ ================= ============= ==============
 
 The macros take the clock one level of the tree earlier than the registers
-beside them, and the profile macros' gates two. Port registers lie at most
-9.7 ps (SS) and 5.5 ps (FF) from their clock's mean arrival by our figures,
-and 9.7 ps (SS) by sign-off's, the farthest on ``core_clk``. A lane's
-data-minus-clock delay spreads over at most 36.1 ps (SS) and 19.9 ps (FF),
-on lane 2, whose capture register stands north of its pins; the other
-lanes stay within 26.4 ps (SS) (r31; r28 had 38.5 ps on lane 2).
+beside them, and the profile macros' gates two, so the earliest sink of
+``core_clk`` is a macro clock pin. Port registers lie at most 11.0 ps (SS)
+and 5.9 ps (FF) from their clock's mean arrival by our figures, and 11.0 ps
+(SS) by sign-off's, the farthest on ``core_clk``. A lane's data-minus-clock
+delay spreads over at most 30.4 ps (SS) and 17.2 ps (FF), on lane 2, whose
+capture flops reach north of its pins; the other lanes stay within 17.8 ps
+(SS) (r34).
 
-Scan chains (r31):
+Scan chains (r34):
 
 ============== ================ ================ ===========================
 Chains         Clock            Flops per chain  Output
@@ -417,26 +420,26 @@ Chains         Clock            Flops per chain  Output
 19             ``core_clk``     694              as shifted in
 ============== ================ ================ ===========================
 
-Sign-off (r31):
+Sign-off (r34):
 
 ============================================ =====================================
 Figure                                       Value
 ============================================ =====================================
 setup slack, worst (SS, ``func``)            +10.2 ps
-hold slack, worst (FF)                       +4.1 ps, ``scan_in[5]`` in ``shift``;
-                                             +5.99 ps between registers
-port register from mean clock arrival (SS)   9.7 ps, on ``core_clk``
-power, workload run (TT)                     113.7 mW
+hold slack, worst (FF)                       +6.04 ps, a scan link between two
+                                             registers of slot 3
+port register from mean clock arrival (SS)   11.0 ps, on ``core_clk``
+power, workload run (TT)                     113.9 mW
 power of the macros, model and 6 mW each     64.2 mW for the eight (the three
                                              profile macros 18.5 mW)
-static IR drop, ``VSS`` / ``VDD``            1.70% (11.9 mV) / 1.68% (11.7 mV)
-worst IR drop                                ``VSS`` near (190.4, 77.8), ``VDD`` near
-                                             (186.9, 77.5), in the south band
+static IR drop, ``VSS`` / ``VDD``            1.89% (13.2 mV) / 1.88% (13.1 mV)
+worst IR drop                                ``VSS`` near (186.6, 77.2), ``VDD`` near
+                                             (184.9, 75.9), in the south band
 DRC windows checked                          92 of 459 (``runs/r31_release13.rst``
-                                             for more draws)
-DRC markers not judged                       44,394 in 12 rules
-supply current at 0.7 V                      162 mA a net, about 10.2 mA a strap
-cells placed                                 84,497 and the eight macros, 310 of
+                                             for more draws, of r31's layout)
+DRC markers not judged                       43,403 in 12 rules
+supply current at 0.7 V                      163 mA a net, about 10.2 mA a strap
+cells placed                                 84,975 and the eight macros, 310 of
                                              them spare cells
-utilization                                  58.1%
+utilization                                  58.2%
 ============================================ =====================================
