@@ -47,12 +47,13 @@ r31 whole sign-off, 1.3  +10.2    0        +4.1          0 tracks  0; pass 84,50
 r32 release sign-off     +10.2    0        +4.1          0 tracks  0; pass 84,505 placed; die 43,802 um2 ``r31_release13.rst``
 r33 DRC draws, 1.3       \-       \-       \-            \-        0 (24)  84,505 placed                 ``r31_release13.rst``
 r34 whole sign-off, 1.3  +10.2    0        +6.0          0 tracks  0; pass 84,983 placed; die 43,802 um2 ``r34_release13.rst``
+r35 release sign-off     +10.2    0        +6.0          0 tracks  0; pass 84,983 placed; die 43,802 um2 ``r34_release13.rst``
 === ==================== ======== ======== ============= ========= ======= ============================= ===========================
 
 ``signoff.csv`` holds the figures of r34 (``belukha_ec``, release 1.3; r31's,
 r28's, r25's and r21's until then, r13's before) and of r15 (``belukha_ec-eco12``), written by
 ``signoff run --record``; r14's release run, r17, r18, r19, r20, r23, r26,
-r29 and r32 compared their figures with them. ``r13_hold_buffers.rst``
+r29, r32 and r35 compared their figures with them. ``r13_hold_buffers.rst``
 classes the hold buffers of the r13 layout by the ends that they pad. r16's
 DRC entry gives the violations over its draws, and their number.
 

@@ -147,7 +147,7 @@ After: r34
 r34 gave **SIGNOFF PASS**: 27 checks passed, ``goals`` among them, and
 ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
 ``record`` had nothing to judge. All twelve of our own checks passed. Its
-final DEF equals t49's byte for byte. The run took 51 minutes from the
+final DEF equals t49's byte for byte. The run took 47 minutes from the
 clone. Synthesis gave 73,202 cells, which sign-off's size check holds to
 75,000, 1.5 times the planned 50,000.
 
@@ -221,4 +221,10 @@ again.
 Release run r35
 ---------------
 
-@R35@
+r35 was ``make signoff SIGNOFF_ARGS="--release -j 6"`` in a fresh clone of
+commit a915386, which records r34. It built the same layout (its final DEF
+equals r34's byte for byte) and gave **SIGNOFF PASS** under the release
+bars: 28 checks passed, ``record`` among them (22 figures equal to r34's),
+and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
+``faults`` had nothing to judge. All twelve of our own checks passed. The
+run took 55 minutes from the clone.
