@@ -227,4 +227,6 @@ equals r34's byte for byte) and gave **SIGNOFF PASS** under the release
 bars: 28 checks passed, ``record`` among them (22 figures equal to r34's),
 and ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
 ``faults`` had nothing to judge. All twelve of our own checks passed. The
-run took 55 minutes from the clone.
+run took 55 minutes from the clone. The test command of the README
+(``.ci/run``) passed in a fresh clone of commit 2c9a9c9, which records r35,
+with an empty HOME: 8 checks passed, in 12 minutes.
