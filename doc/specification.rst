@@ -455,8 +455,9 @@ field that has a side effect (the delay in bytes 0 and 1 of ``SLOT_DELAY``,
 the entry in bytes 0 to 2 of a table word) does nothing there. A table write
 with partial strobes takes its other bytes from the entry as it stood three
 edges before the edge that writes it, so one or two adaptation updates of
-that entry are lost. ``STEPm`` and ``SLOT_CFG.step_sel`` reach a slot's
-products two cycles after the write.
+that entry are lost. A write of ``STEPm`` or ``SLOT_CFG.step_sel`` at edge k
+is used by the products registered from edge k+3, while ``adapt_en`` and
+``in_use`` written at k already gate the product registered at k+1.
 
 Floorplan and clocking
 ----------------------

@@ -485,7 +485,7 @@ module canceller_slot
   // Sums run over 2^(6 + track_log2) counted words. At the end of a window
   // the sums stand for one cycle while we form |E| - |L| as +-(E -+ L). The
   // comparison with the threshold follows, and the move one edge after it.
-  // A window also ends at once when track_log2 drops below its count.
+  // When track_log2 drops below the count, the next counted word is the window's last.
   logic                            tracking;
   logic                            tracking_q;
   logic                            track_count_now;
